@@ -70,7 +70,7 @@
       "+test=config",
       "+test=credit",
       "+test=drops",
-      "+test=core_reset",
+      "+test=core_reset +verilator+rand+reset+2",
       "+test=tod_reset",
       "+test=tx_patterns",
       "+test=pointer",

@@ -32,7 +32,7 @@ set registered_inputs [get_ports {enq_valid enq_data[*] cfg_valid cfg_write cfg_
 set_input_delay {*}$outside -max $registered_input $registered_inputs
 set_input_delay {*}$outside -min 0 $registered_inputs
 
-set registered_outputs [get_ports {enq_ready cfg_read_valid cfg_read_data[*] fill_occupancy[*] fill_free[*]}]
+set registered_outputs [get_ports {enq_ready cfg_read_valid cfg_read_data[*] fill_unicast[*] fill_multicast[*] fill_free[*] admission_valid admission_multicast admission_port[*]}]
 set_output_delay {*}$outside -max $registered_output $registered_outputs
 set_output_delay {*}$outside -min 0 $registered_outputs
 

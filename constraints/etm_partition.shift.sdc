@@ -35,7 +35,7 @@ set data_inputs [get_ports {rst_n enq_valid enq_data[*] cfg_valid cfg_write cfg_
 set_input_delay {*}$outside -max $pin_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 
-set data_outputs [get_ports {enq_ready cfg_read_valid cfg_read_data[*] fill_occupancy[*] fill_free[*]}]
+set data_outputs [get_ports {enq_ready cfg_read_valid cfg_read_data[*] fill_unicast[*] fill_multicast[*] fill_free[*] admission_valid admission_multicast admission_port[*]}]
 set_output_delay {*}$outside -max $pin_budget $data_outputs
 set_output_delay {*}$outside -min 0 $data_outputs
 

@@ -136,7 +136,7 @@ The transmit links keep the plan's figures, because their registers are the port
      - 235
      - 135 + 100
      - 841
-   * - enq_ready, cfg_read_valid, cfg_read_data, fill_occupancy, fill_free out
+   * - enq_ready, cfg_read_valid, cfg_read_data, fill_unicast, fill_multicast, fill_free, admission_valid, admission_multicast, admission_port out
      - 170
      - 70 + 100
      - 906

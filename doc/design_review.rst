@@ -1,8 +1,8 @@
 Crombec-ETM design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in it, working against the requirements and the plan alone.
-Each finding below was shown with a concrete case, and the plan, now "Crombec-ETM specification", carries each fix.
+The plan was reviewed once before any design work, against the requirements alone.
+Each finding below was worked through with a concrete case, and the plan, now "Crombec-ETM specification", carries each fix.
 A later change to the architecture gets the same review.
 
 .. list-table::
@@ -89,3 +89,39 @@ A later change to the architecture gets the same review.
      - minor
      - The output register counts as a credit (depth + 1). The sustained workload backlogs all four ports of each partition, which reach one dequeue per cycle at any accepted depth.
      - +test=workload (dequeue_rate) at the chosen depth
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the RTL was written, found four more cases.
+Each was first shown by a directed step of the testbench that failed on the design as it stood, and passes on the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - Credits were gated only by the port's fill, so a fabric that held its credits while the port was idle could later spend more of them than the port's share holds. With 40 held credits spent back to back into a stopped port, the old design had issued 41 and more.
+     - serious
+     - The credit generator counts credits outstanding until their descriptors reach admission, and sends a credit only while outstanding credits and unicast occupancy stay within fill_threshold. A core reset cancels the fabric's credits.
+     - model/credit.m, +test=credit (step credit_hold)
+   * - R17
+     - Multicast flow control stopped only the fabric, not the walker. Copies queued for a stopped port filled its share and the unicast sent on earlier credits was then dropped.
+     - serious
+     - Unicast and multicast have separate shares in each port. The walker issues a chain entry only when every target port's multicast occupancy, copies in flight and the entry's copies fit its multicast_threshold.
+     - model/credit.m, +test=drops (step multicast_space)
+   * - R18
+     - The group head banks power up with random contents. A descriptor for an unwritten group could follow a looped chain and send copies to random ports until the replication queue blocked the fabric link, configuration words included.
+     - serious
+     - The walker writes an invalid head into every row after core reset and holds table accesses until then. A descriptor for an invalid head is dropped and counted, and a walk that reaches 256 entries ends and is counted.
+     - +test=core_reset (step table_init)
+   * - R19
+     - walks_completed alone could not tell software when old chain entries are free, because it reads the same with the walker idle as with a walk of the old chain waiting for room.
+     - serious
+     - multicast_accepted is captured in head_write_mark at each head write, and old entries are reused once walks_completed reaches the mark.
+     - +test=multicast (step head_change)

@@ -132,7 +132,8 @@ At most one word is sent per cycle, and a read response goes ahead of a credit i
      - tag [37:32], data [31:0]; other bits 0
 
 A credit allows the fabric to send count more unicast descriptors to that port.
-The block does not police credits: a unicast descriptor sent without one is still handled, and may be dropped at admission.
+The block does not police credits, so a unicast descriptor sent without one is still handled, and may be dropped at admission.
+A core reset cancels every credit that the fabric holds, and the fabric must discard them when it sees the reset (fab_ready low and mfc_xoff high, see "Resets").
 
 Credit generation
 -----------------
@@ -142,15 +143,52 @@ The time of day advances once per tod_clk cycle.
 For each tick the credit generator adds the port's rate to the bucket, saturating at the port's burst limit times 256.
 The ticks are taken from the synchronized time of day one at a time: when the synchronized value differs from the generator's reference, one tick is added and the reference advances by one, so a backlog of ticks is worked off at one per clk cycle.
 
-A port is eligible for a credit when its bucket holds at least 256 and its occupancy, as reported by its partition on fill_, is below the port's fill threshold.
+For each port the generator also counts the credits outstanding, which are descriptors credited and not yet seen at admission.
+A credit word adds its count.
+Each admission event of a unicast descriptor of the port, admitted or dropped, takes one away, and an event that finds the count at 0 leaves it at 0, because the fabric may send without a credit.
+A credit is sent only while the outstanding credits and the port's unicast occupancy add up to less than fill_threshold, and never for more descriptors than the difference.
+
+The generator registers the partitions' fill_unicast and admission events at the edge after the partition drives them.
+With the values after edge n written O(n) for the port's outstanding credits, F(n) for its registered fill_unicast and T(n) for its fill_threshold, the port's headroom in the cycle after edge n is
+
+   headroom = max(0, T(n-1) - F(n-1) - O(n) - u),
+
+where u is 1 when an admission event of the port registered at edge n finds O(n) at 0, and 0 otherwise.
+Using the fill of the cycle before is conservative, because the fill rises only together with an admission event of the same cycle, and that event lowers the outstanding credits by as much.
+
+A port is eligible for a credit when its bucket holds at least 256 and its headroom is at least 1.
 Among eligible ports one is chosen per cycle in round-robin order, starting after the port last served.
-Its credit word carries count = min(bucket / 256, 15), and that many descriptors are taken from the bucket.
+Its credit word carries count = min(bucket / 256, 15, headroom), and that many descriptors are taken from the bucket and added to the outstanding credits.
 No credit is sent in a cycle that carries a read response.
+A credit chosen in the cycle after edge n is on crd_data after edge n + 1.
+
+While the fabric sends no unicast descriptor without a credit and fill_threshold is not written, the following holds for each port at every edge.
+The credits sent, less the port's unicast descriptors that have reached admission (admitted or dropped), plus its unicast occupancy, are at most fill_threshold.
+A testbench that sees only the top's pins can count the unicast descriptors transferred on the fabric link in place of those that reached admission, which makes the sum smaller, and check the same bound.
 
 mfc_xoff is a register.
 It is high when the replication level (accepted multicast descriptors whose walk has not ended) is at least its xoff threshold, or when any partition reports fewer free store slots than the store threshold.
 It follows those counts two cycles later.
 The fabric is expected to stop sending multicast descriptors while mfc_xoff is high.
+
+Multicast replication
+---------------------
+
+Multicast descriptors are walked one at a time in the order in which they were accepted into the replication queue.
+A walk reads the group head once and then the chain entries one per cycle, and each entry issues up to three copies at once.
+
+The walker counts, for each port, the copies in flight, which are copies issued and not yet seen at admission.
+An entry issues in a cycle only when, for every port to which it sends c copies (c from 1 to 3), c is at most the port's space.
+The walker registers the partitions' fill_multicast and admission events at the edge after the partition drives them.
+With the values after edge n written C(n) for the port's copies in flight, M(n) for its registered fill_multicast and T(n) for its multicast_threshold, the space in the cycle after edge n is
+
+   space = T(n-1) - M(n-1) - C(n).
+
+An issue adds c to the copies in flight, and each multicast admission event of the port, admitted or dropped, takes one away.
+An entry also needs room in the multicast staging FIFO of every partition that it sends to.
+An entry that cannot issue holds every later multicast descriptor behind it, and the replication queue fills until mfc_xoff rises.
+Unicast descriptors are not held by it.
+With multicast_threshold below 3, an entry that sends three copies to one port never issues.
 
 Configuration access
 --------------------
@@ -186,6 +224,7 @@ One staging register serves both tables, so software writes half 0 and then half
 
 The group head and chain memories are single-port.
 A configuration access to one of them takes the memory in the cycle it is issued, and the walker waits for that cycle.
+After a core reset the walker initialises the head banks, and an access to a table address (0x0800 to 0x11FF) waits until that has ended (see "Resets").
 
 Top registers
 ~~~~~~~~~~~~~
@@ -214,9 +253,9 @@ Top registers
    * - 0x0020 + port
      - fill_threshold
      - 8:0
-     - 48
+     - 40
      - RW
-     - no credit while the port's occupancy is at or above this
+     - most unicast descriptors of the port that are credited and not yet admitted, or held in its unicast occupancy
    * - 0x0030
      - xoff_queue_threshold
      - 6:0
@@ -241,6 +280,36 @@ Top registers
      - 0
      - RO
      - multicast descriptors accepted and not yet walked to their end
+   * - 0x0034
+     - multicast_accepted
+     - 31:0
+     - 0
+     - RO
+     - multicast descriptors accepted into the replication queue, each counted from the edge after it is written there, wraps
+   * - 0x0035
+     - head_write_mark
+     - 31:0
+     - 0
+     - RO
+     - multicast_accepted as it stood at the edge of the last group head write
+   * - 0x0036
+     - empty_group_drops
+     - 31:0
+     - 0
+     - RO
+     - multicast descriptors dropped because their group head was invalid, wraps
+   * - 0x0037
+     - walk_limit_errors
+     - 31:0
+     - 0
+     - RO
+     - walks ended at 256 chain entries without a last mark, wraps
+   * - 0x0040 + port
+     - multicast_threshold
+     - 8:0
+     - 22
+     - RW
+     - most multicast copies of the port in flight or held in its multicast occupancy, at least 3
 
 Rate 37 gives 37 / 256 x 312.5 MHz = 45.2 M descriptors per second, the rate of a 100GbE port at 256-byte packets.
 
@@ -270,8 +339,17 @@ Group head and chain entries
      - last: the walk ends after this entry
 
 Other bits are stored and read back but have no effect.
-The memories are not initialised.
-Software writes the head of every group that the fabric can name before it sends multicast descriptors to it.
+After a core reset every group head reads as 0 (invalid), and a descriptor for such a group is dropped and counted in empty_group_drops.
+The chain table is not initialised, so software writes a group's chain before the head that points to it.
+A walk ends after 256 chain entries even without a last mark, and counts in walk_limit_errors.
+Both kinds of walk count in walks_completed.
+
+Software changes a group as follows.
+
+1. Write the new chain into unused chain entries.
+2. Write the group's head, half 0 and then half 1.
+3. Read head_write_mark.
+4. Reuse the old chain entries only once walks_completed - head_write_mark, taken as a signed 32-bit difference, is 0 or more.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -289,17 +367,23 @@ Port is 0 to 3 within the partition and queue is {port, class}.
      - Access
      - Meaning
    * - 0x00 + port
-     - share
+     - unicast_share
      - 8:0
-     - 64
+     - 40
      - RW
-     - most descriptors that the port may hold in the store
+     - unicast occupancy at which the port's unicast descriptors are dropped
    * - 0x04 + port
      - strict_mask
      - 7:0
      - 0x00
      - RW
      - bit c set: class c is served by strict priority
+   * - 0x08 + port
+     - multicast_share
+     - 8:0
+     - 22
+     - RW
+     - multicast occupancy at which the port's multicast copies are dropped
    * - 0x20 + queue
      - quantum
      - 13:0
@@ -313,17 +397,23 @@ Port is 0 to 3 within the partition and queue is {port, class}.
      - RO
      - descriptors dropped at admission, wraps
    * - 0x44 + port
-     - occupancy
+     - unicast_occupancy
      - 8:0
      - 0
      - RO
-     - descriptors admitted and not yet granted
+     - unicast descriptors of the port admitted and not yet read from the store
    * - 0x48
      - free_slots
      - 8:0
      - 256
      - RO
      - store slots not holding a descriptor
+   * - 0x50 + port
+     - multicast_occupancy
+     - 8:0
+     - 0
+     - RO
+     - multicast copies of the port admitted and not yet read from the store
    * - 0x60 + queue
      - queue_count
      - 8:0
@@ -369,14 +459,22 @@ Partition ports
      - out
      - 1, 32
      - read response
-   * - fill_occupancy
+   * - fill_unicast
      - out
      - 36
-     - port k occupancy on bits 9k+8:9k
+     - port k unicast occupancy on bits 9k+8:9k
+   * - fill_multicast
+     - out
+     - 36
+     - port k multicast occupancy on bits 9k+8:9k
    * - fill_free
      - out
      - 9
      - free store slots
+   * - admission_valid, admission_multicast, admission_port
+     - out
+     - 1, 1, 2
+     - one event for each descriptor that left admission, admitted or dropped, with its kind and port
    * - tx_valid, tx_data, tx_ready
      - out, out, in
      - 4, 256, 4
@@ -385,27 +483,51 @@ Partition ports
 enq_ready is low only while the partition is in reset.
 Admission never stalls the link.
 
-A configuration request is held on the cfg_ pins for exactly one cycle and is taken at that edge (edge 0).
+A configuration request is held on the ``cfg_`` pins for exactly one cycle and is taken at that edge (edge 0).
 A write updates its register at edge 1.
 A read drives cfg_read_valid high with cfg_read_data for the one cycle after edge 1.
 The top sends no new request before the response of a read.
 
-fill_occupancy and fill_free are registers, one cycle behind the partition's state.
+Every ``fill_`` and ``admission_`` output is a register.
+fill_unicast, fill_multicast and fill_free follow the partition's counts one cycle later.
 
 Admission
 ---------
 
-A descriptor on the enqueue link goes to queue {port[1:0], class}; port[3:2] chose the partition.
-It is admitted unless its port's occupancy has reached the port's share, or no free slot is ready.
+A descriptor on the enqueue link goes to queue {port[1:0], class}, since port[3:2] chose the partition.
+The partition tells a multicast copy (kind 1) from a unicast descriptor (kind 0) by bit 62, because the top sends no other kind.
+A unicast descriptor is admitted when its port's unicast occupancy is below unicast_share and a free slot is ready.
+A multicast copy is admitted when its port's multicast occupancy is below multicast_share and a free slot is ready.
 A descriptor that is not admitted is dropped and counted in the port's drops register.
+
+The edges are counted from the transfer on the enqueue link (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 0
+     - transfer on the enqueue link
+   * - 1
+     - admission or drop. An admitted descriptor raises its queue's count and its port's occupancy of its kind.
+   * - 2
+     - admission_valid is high for one cycle after this edge, with admission_multicast and admission_port. fill_unicast and fill_multicast count the admission from this edge on. A drop is counted in drops.
+
+The admission at edge 1 compares the occupancy as it stands after edge 0 with the share as it stood before edge 0.
 
 A slot is ready once it has been free for two cycles: a slot returned by a pop at edge P can be taken by an admission at edge P+2 or later.
 Every admission finds a ready slot while at least two slots hold no descriptor.
 With a single free slot an admission is dropped if that slot was returned at the edge before it.
-The default shares add up to the whole store, so a descriptor below its port's share can still be dropped for want of a slot when every port is full; software that needs to rule this out keeps the shares' sum at 254 or less.
+No credited unicast descriptor and no multicast copy is dropped while these three rules hold, and the reset values meet them.
 
-Admission raises the queue count and the port occupancy by one.
-The grant lowers them by one, so a queue is never granted more descriptors than it holds.
+- fill_threshold is at most the port's unicast_share.
+- multicast_threshold is at most the port's multicast_share.
+- The eight shares of a partition add up to 254 or less, so that every admission finds a ready slot.
+
+The grant lowers the queue count by one, so a queue is never granted more descriptors than it holds.
+The port's occupancy of the descriptor's kind falls two edges after the grant, when the bank read returns the descriptor.
+A descriptor in the transmit skid or output register is therefore no longer counted in either occupancy.
 
 Scheduler
 ---------
@@ -458,13 +580,13 @@ The dequeue latency counts from the grant edge to the edge of the first possible
    * - 3
      - partition input register
    * - 4
-     - admission: bank, link, tail and count written
+     - admission: bank, link, tail, count and occupancy written
    * - 5
      - grant register
    * - 6
      - pop, bank read address taken by the bank
    * - 7
-     - bank mux register
+     - bank mux register, occupancy falls
    * - 8
      - output register, tx_valid high after this edge
    * - 9
@@ -490,6 +612,14 @@ If rst_n is sampled high at edge 0 after a reset, the logic leaves reset at edge
 A core reset empties every queue, staging FIFO, skid and output register, and reloads every register's reset value.
 The time of day keeps running, and the credit generator takes the synchronized value four cycles after the logic leaves reset as its reference, so the ticks counted during reset give no credits.
 Descriptors dropped or in flight in the reset are gone, and no read response is sent for a read in progress.
+The outstanding credits of every port restart at 0, so the credits that the fabric holds are cancelled.
+
+After a core reset the walker writes 0 (invalid) into every row of the four group head banks, one row of all four banks at each edge.
+If rst_n is sampled high at edge 0, row r is written at edge 3 + r, and the last at edge 258.
+The first head read of a multicast descriptor is at edge 259 or later.
+A configuration word for a table address that the configuration unit takes before edge 259 is held there, and its memory access is at edge 260.
+A configuration word transferred on the fabric link at edge F, with no word ahead of it in the fabric receiver and no configuration access in progress, therefore reaches the table memory at edge max(F + 2, 260).
+Register accesses, descriptors and credits are not held.
 
 Time-of-day reset.
 The time-of-day counter restarts at zero.
@@ -511,23 +641,33 @@ Where requests meet
      - both take effect. With the queue holding 0, 1 or 2 descriptors the order out is still the order in, and no slot is lost or held twice.
    * - admission to a queue that has drained
      - the queue restarts at the admitted slot; a stale tail is never written through
-   * - a descriptor for a port at its share, or with no ready slot
-     - dropped and counted in drops; nothing else changes
+   * - a unicast descriptor at its port's unicast_share, a multicast copy at its port's multicast_share, or either with no ready slot
+     - dropped and counted in drops, with an admission event as for an admitted one. Nothing else changes.
+   * - unicast descriptor sent without a credit
+     - handled as any other. Its admission event leaves the port's outstanding credits at 0 when they are 0 already.
+   * - admission event and credit word for one port in one cycle
+     - both are counted. The credit adds its count to the outstanding credits and the event takes one away.
+   * - multicast copies and unicast descriptors for one port
+     - each kind has its own share and occupancy, so copies never take the room of credited unicast descriptors. A chain entry waiting for multicast space holds the later multicast descriptors but no unicast descriptor.
    * - credit return and grant on one port in one cycle
      - the returned credit can be granted in the cycle after the transfer
    * - configuration write to a partition register and admissions or grants
-     - a write to share takes effect for admissions from edge 1 of the write; a write to strict_mask or quantum from the scheduler's next decision after edge 1. Descriptors already admitted stay
+     - a write to unicast_share or multicast_share, which changes the register at edge 1, applies to admissions at edge 3 and later. A write to strict_mask or quantum applies from the scheduler's next decision after edge 1. Descriptors already admitted stay.
    * - configuration write to a group head while descriptors are walked
      - a walk reads its head once and follows either the old or the new chain, whole. Descriptors queued before the write may be walked with the new head
    * - reuse of chain entries after a head change
-     - software must wait until walks_completed has grown by the replication level read after the head write, or walks may read the new contents of reused entries
-   * - configuration read of a partition's occupancy, drops or counts during traffic
+     - safe once walks_completed - head_write_mark, read after the head write, is 0 or more as a signed 32-bit difference. Earlier, a walk may read the new contents of a reused entry.
+   * - multicast descriptors accepted around a group head write
+     - every descriptor ahead of the head write's configuration word on the fabric link is counted in head_write_mark, because it is written into the replication queue at least two edges before the table write. A descriptor behind the word may be counted too.
+   * - configuration access to a table while the head banks are initialised
+     - held until the initialisation ends, then carried out. Later configuration words wait in the fabric skid.
+   * - configuration read of a partition's occupancies, drops or counts during traffic
      - returns a value that the register held at some edge between the read's arrival and its response
    * - configuration word and descriptors around it on the fabric link
      - the order between them is free once they have parted at the fabric receiver
    * - multicast copy and unicast descriptor to one partition in one cycle
      - the enqueue arbiter alternates between the unicast and the multicast staging FIFO; their order is free
    * - a walk that finds the group head invalid
-     - the descriptor is dropped and counts as a completed walk
+     - the descriptor is dropped and counted in empty_group_drops and in walks_completed
    * - a chain longer than 256 entries, or a loop
-     - the walk ends after 256 chain entries
+     - the walk ends after 256 chain entries and counts in walk_limit_errors and in walks_completed

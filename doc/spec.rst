@@ -110,7 +110,7 @@ In shift, test_mode holds both synchronized resets inactive.
 
 A reset of one domain alone works as follows (the edges are given in "Crombec-ETM interface", section "Resets").
 
-- Core reset empties the queues, staging FIFOs and skids and reloads the configuration defaults. The time-of-day counter keeps running, and the credit generator takes its new time reference from the first sample after the reset.
+- Core reset empties the queues, staging FIFOs and skids and reloads the configuration defaults. It also clears every port's count of outstanding credits, so the fabric must discard the credits it holds, and the walker then writes an invalid head into every group before it reads one. The time-of-day counter keeps running, and the credit generator takes its new time reference from the first sample after the reset.
 - Time-of-day reset restarts the counter at zero. Its reset state reaches clk through a separate synchronizer, and the credit generator holds its buckets while that flag is set and for four cycles after it clears, then takes a new reference. The jump of the Gray value at the reset is never counted as elapsed time. Traffic and configuration carry on.
 
 Clock gates are ICGx*_ASAP7_75t cells behind etm_clock_gate, with scan_en on the test enable.
@@ -136,11 +136,11 @@ Top level
    * - etm_repl_queue
      - 64 multicast descriptors in one fakeregfile_64x64, run as a FIFO, and the multicast flow-control threshold
    * - etm_mcast_walker
-     - group head read from one of four fakeram_256x64 banks, then one chain entry per cycle from the chain table, each with up to three (port, class) targets and the next index, and up to three copies per cycle
+     - group head read from one of four fakeram_256x64 banks, then one chain entry per cycle from the chain table, each with up to three (port, class) targets and the next index, and up to three copies per cycle while every target port has multicast space, head initialisation after reset
    * - etm_steer
      - for each partition a unicast staging FIFO (4 entries), a multicast staging FIFO (8 entries, up to three writes per cycle), a round-robin enqueue arbiter and a registered enqueue link
    * - etm_credit_gen
-     - per-port token buckets refilled from time-of-day ticks and gated by the port's fill, driving the credit bus and mfc_xoff
+     - per-port token buckets refilled from time-of-day ticks, each port's credits limited by its outstanding credits and unicast fill, driving the credit bus and mfc_xoff
    * - etm_tod
      - time-of-day counter in tod_clk, Gray-coded and synchronized into clk
 
@@ -150,10 +150,37 @@ Credits come back through a pipeline register.
 The head read and the first chain read of the next descriptor overlap the current walk, so the walker sustains one chain entry per cycle.
 A 24-copy group takes one head read and eight chain reads.
 
+The walker also keeps, for each of the sixteen ports, the copies in flight, which are copies issued and not yet seen at the partition's admission.
+It issues an entry only when, for every port that the entry sends to, the port's multicast occupancy, its copies in flight and the entry's copies to it add up to at most the port's multicast_threshold.
+An entry that fails this check waits, and every later multicast descriptor waits behind it, whichever ports it sends to.
+This is head-of-line blocking for multicast, and we accept it to keep the walker in order and small.
+While the walker waits, the replication queue fills and mfc_xoff rises.
+Unicast traffic is not held, since it has its own staging FIFOs, share and occupancy, provided that the fabric stops sending multicast descriptors while mfc_xoff is high.
+A multicast_threshold below 3 stops for good an entry that sends three copies to one port, so software keeps it at 3 or more.
+
+The issue decision compares registered values only.
+Each entry's copies to each port are counted as the entry enters the entry buffer, and each port's space (room for one, two or three more copies) is a register.
+The space for the next cycle is formed for both outcomes of the issue, and the issue only selects.
+It is formed from the multicast fill of the previous cycle, which is conservative, because the fill rises only together with an admission event of the same cycle, and that event lowers the copies in flight by as much.
+
+Power-up leaves the head banks random, and a random head can name a looped chain or random targets.
+After core reset the walker therefore writes an invalid head into every row of the four head banks, one row of all four banks in each cycle, 256 cycles in all.
+Until it ends no head read is issued, and the configuration unit holds any access to the group head or chain table, while register accesses go on.
+The chain table is not initialised, because only a valid head leads a walk into it.
+A walk that reaches 256 chain entries without a last mark still ends there, and it is counted in walk_limit_errors.
+A descriptor whose group head is invalid is dropped and counted in empty_group_drops.
+Both count as completed walks.
+
 Software changes a group by writing a new chain and then rewriting the group's head in one write.
 A walk reads its head once, so it follows either the old chain or the new one, whole.
 Descriptors already in the replication queue are walked with the table as it stands when their walk starts.
-Old chain entries may be reused only after the walks queued before the head change have ended, which software sees in walks_completed.
+At the head write the block copies multicast_accepted, the count of multicast descriptors accepted into the replication queue, into head_write_mark.
+The count takes each acceptance one cycle late, because the acceptance is decided late in its cycle by the fabric receiver.
+Old chain entries may be reused once walks_completed has reached head_write_mark.
+This is safe for two reasons.
+
+- Every multicast descriptor ahead of the configuration word on the fabric link is in the replication queue before the configuration unit takes the word, at least two edges before the table write, so the mark counts it.
+- Walks end in the order in which their descriptors were accepted, and a walk ends at its last chain read, when its copies are already out of the chain table.
 
 Partition
 ---------
@@ -166,7 +193,8 @@ The pointer state is in flip-flops.
 - For each queue the head, the prefetched next head (head_next), the tail and the count.
 - Free map of 256 bits, with a two-entry buffer of prefetched free slots that refills one slot per cycle.
 
-The count and the port occupancy fall at the grant, not at the pop, so a queue that holds one descriptor cannot be granted twice.
+The queue count falls at the grant, not at the pop, so a queue that holds one descriptor cannot be granted twice.
+The port occupancies fall later, at the bank read, where the stored kind tells a unicast descriptor from a multicast copy.
 The pipelined pointer handling follows the approach of G. J. Jeong and B. C. Lee, "Architecture of Multiple-Queue Manager for Input-Queued Switch Tolerating Arbitration Latency", with a free map in place of its idle-address list.
 
 Pointer rules
@@ -181,9 +209,32 @@ A queue's list is the set of its descriptors that have been admitted and not yet
 
 The Murphi model of the pointer pipeline checks these rules before the RTL is written (see "Verification").
 
+Admission
+~~~~~~~~~
+
 Admission never stalls the enqueue link.
-Each port has a configurable share of the store, and a descriptor that finds its port's share or the store used up is dropped and counted.
-Credits keep unicast traffic inside its share, so in normal operation only multicast copies can be dropped, and mfc_xoff rises well before that happens.
+Each port has two shares of the store, unicast_share for unicast descriptors and multicast_share for multicast copies, and a unicast and a multicast occupancy.
+A descriptor is admitted when its port's occupancy of its kind is below the share of that kind and a free slot is ready.
+Otherwise it is dropped and counted.
+An occupancy rises at the admission and falls at the bank read, two cycles after the grant, when the descriptor's kind is known.
+The slot returns to the free map one cycle earlier, at the pop, so the occupancies never count fewer descriptors than the store holds.
+
+Two loops keep both kinds inside their shares, so that no descriptor is dropped in normal operation.
+
+- The credit generator sends a port's credits only while the credits outstanding (sent, and not yet matched by an admission event) and the port's unicast occupancy stay below fill_threshold. A credited unicast descriptor therefore finds room while fill_threshold is at most unicast_share.
+- The walker issues copies for a port only while its copies in flight and its multicast occupancy stay within multicast_threshold. No copy is dropped while multicast_threshold is at most multicast_share.
+
+The defaults meet both rules (fill_threshold and unicast_share 40, multicast_threshold and multicast_share 22).
+Their sum over the four ports of a partition is 4 x (40 + 22) = 248 slots, so at least eight slots hold no descriptor and every admission finds a ready slot.
+Software that changes the shares keeps their sum at 254 or less for the same reason.
+
+The partition reports both occupancies of every port and an admission event for each descriptor that leaves admission, admitted or dropped, on its ``fill_`` and ``admission_`` pins.
+An event leaves in the same cycle as the first fill value that counts its admission.
+The credit generator and the walker take the event off their own counts in that cycle, so a descriptor is never missed or counted twice in their sums.
+Their registered headroom and space are formed from the previous cycle's fill, which can only be conservative, since the fill rises only together with an event.
+
+Each occupancy keeps a registered flag of being below its share.
+The flag is formed for each outcome of the cycle ahead, and the admission and the bank read only select among them, so the admission decision starts at flip-flops and adds nothing to the admission loop.
 
 Enqueue
 ~~~~~~~
@@ -204,9 +255,9 @@ Cycles are counted from the fabric transfer (cycle 0).
    * - 3
      - partition input register
    * - 4
-     - admission: take the prefetched free slot, write the bank, link[tail] and tail, count + 1, and head or head_next when the count was zero or one
+     - admission: take the prefetched free slot, write the bank, link[tail] and tail, count + 1, the port's occupancy of the descriptor's kind + 1, and head or head_next when the count was zero or one
    * - 5
-     - the queue is eligible and can be granted
+     - the queue is eligible and can be granted, the admission event and the fill that counts it leave the partition
 
 Back-to-back admissions to one queue form the critical loop of the partition (select the queue, take the prefetched slot, write the tail), and it closes in one cycle.
 
@@ -221,11 +272,11 @@ Cycles are counted from the grant (cycle 0).
    * - Cycle
      - Stage
    * - 0
-     - grant register, count and port occupancy fall
+     - grant register, queue count falls
    * - 1
      - pop: the slot is head, head takes head_next, head_next refreshes from the link array, the bank read address is registered, the slot returns to the free map
    * - 2
-     - bank read, four-to-one bank mux, register
+     - bank read, four-to-one bank mux, register, the port's occupancy of the descriptor's kind falls
    * - 3
      - transmit skid and output register, tx_valid rises
    * - 4
@@ -350,7 +401,7 @@ Each partition's staging FIFOs and enqueue arbiter sit directly above it.
      - Partition
    * - north
      - clk (centre), ``fab_``, ``crd_``, ``mfc_``
-     - clk, rst_n, scan_en, test_mode, scan_in, scan_out, ``enq_``, ``cfg_``, ``fill_``
+     - clk, rst_n, scan_en, test_mode, scan_in, scan_out, ``enq_``, ``cfg_``, ``fill_``, ``admission_``
    * - south
      - ``tx_``, port 4p+k in partition p, west to east
      - ``tx_``
@@ -521,7 +572,8 @@ The partition's output registers are therefore the top's transmit port registers
 
 The partition's port budgets follow from the top's registered boundary and are kept in the partition's sign-off configuration.
 Its ``tx_`` ports take the top's ``tx_`` budgets.
-Each ``enq_``, ``cfg_`` and ``fill_`` path runs from a register in the top strip to a register next to a partition pin, or back, and the two sides share the 1,076 ps left after uncertainty.
+Each ``enq_``, ``cfg_``, ``fill_`` and ``admission_`` path runs from a register in the top strip to a register next to a partition pin, or back, and the two sides share the 1,076 ps left after uncertainty.
+The credit generator and the walker therefore capture the partitions' ``fill_`` and ``admission_`` registers with no logic in front.
 
 Verification
 ------------
@@ -531,9 +583,13 @@ Reference model and testbench
 
 A SystemVerilog reference model and this specification come before the RTL.
 The model predicts, for the same inputs, the descriptors and their order at each transmit port, the drops, the credit words and the read responses.
+It also keeps the fabric's side of the credit loop.
+It counts the credits that the fabric holds for each port, spends one with every unicast descriptor it sends, and can keep them or spend each as it arrives.
+For a port that has been sent no unicast descriptor without a credit since the last core reset, every credit word is checked against the rule that the credits outstanding at the block and the port's unicast occupancy stay within fill_threshold.
+For each multicast descriptor the model records whether its walk ends at a last mark, finds an invalid head or reaches 256 entries, and multicast_accepted, head_write_mark, empty_group_drops and walk_limit_errors are checked against these records.
 Cycle timing is checked by the latency and workload runs instead.
 
-The self-checking top-level testbench is written from this specification and "Crombec-ETM interface" by an engineer who does not write the RTL.
+The self-checking top-level testbench is written from this specification and "Crombec-ETM interface", not from the RTL.
 It has twelve runs, which together must finish within 40 seconds.
 
 .. list-table::
@@ -546,15 +602,15 @@ It has twelve runs, which together must finish within 40 seconds.
    * - +test=latency
      - single unicast descriptors on an idle block, then a backlogged port restarted by tx_ready
    * - +test=multicast
-     - groups of 1 to 24 and more copies, head changes during walks, invalid heads, long chains, isolated multicast descriptors
+     - groups of 1 to 24 and more copies, head changes during walks with reuse of the old chain entries once walks_completed reaches head_write_mark, invalid heads, long chains and loops, isolated multicast descriptors, and the step head_change
    * - +test=config
-     - reads and writes of all registers and both tables, read response order, effect of share, strict_mask and quantum
+     - reads and writes of all registers and both tables, read response order, effect of both shares, strict_mask and quantum
    * - +test=credit
-     - bucket rates and bursts, fill thresholds, credit round robin, read responses ahead of credits, mfc_xoff thresholds
+     - bucket rates and bursts, the fill threshold against outstanding credits and unicast occupancy, credit round robin, read responses ahead of credits, mfc_xoff thresholds, and the step credit_hold. Core resets between steps cancel the fabric's credits
    * - +test=drops
-     - share and store exhaustion, drop counters, occupancy and free counts
+     - unicast and multicast share and store exhaustion, shares lowered below what a port holds, more than 128 descriptors of each kind at one port, drop counters, occupancies and free counts, and the step multicast_space
    * - +test=core_reset
-     - core reset alone in mid-traffic and after configuration, with accesses in the first cycle of reset and the first cycle after it
+     - core reset alone in mid-traffic and after configuration, with accesses in the first cycle of reset and the first cycle after it, from random register and memory contents, and the step table_init
    * - +test=tod_reset
      - time-of-day reset alone in mid-traffic, buckets held, no credit burst, traffic unchanged
    * - +test=tx_patterns
@@ -565,6 +621,31 @@ It has twelve runs, which together must finish within 40 seconds.
      - random mixes of all traffic and configuration, over several seeds
    * - +test=counterexamples
      - each counterexample of the Murphi models, replayed from the ports
+
+Four directed steps cover the credit gate, the multicast space check, the head initialisation and the head-change mark.
+Each is part of the run named below, so that the testbench keeps to twelve runs, and each also runs alone with +test=NAME.
+Each fails on a design without its rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run
+     - What it drives and checks
+   * - credit_hold
+     - credit
+     - every port idle while the fabric keeps its credits for 10 us, so each stops at fill_threshold. They are then spent back to back into a port that sends one descriptor in 20 cycles and one that sends none, and later as they arrive. No descriptor is dropped.
+   * - multicast_space
+     - drops
+     - a stopped port, 32 descriptors with three copies each for it, then unicast on every credit the fabric holds. The walker waits and mfc_xoff rises, nothing is dropped, and every queue drains in order once tx_ready rises.
+   * - table_init
+     - core_reset
+     - multicast descriptors for unwritten groups and table reads in the first cycles after power-on and after a core reset that leaves a looped chain. Each descriptor counts in empty_group_drops and sends no copy, table reads are answered at the edge that "Crombec-ETM interface" gives, register reads are not held, and a written looped chain ends at 256 entries in walk_limit_errors.
+   * - head_change
+     - multicast
+     - a group head rewritten with no walk in progress and while a walk of the group waits at a stopped port. head_write_mark equals multicast_accepted at the write, walks_completed stays below it while the walk waits, and old entries reused once it is reached never appear in a copy.
+
+The core_reset run starts from random register and memory contents (+verilator+rand+reset+2), and the testbench holds the design's assertions off until the power-on reset has reached every register.
 
 The testbench prints three figures, which sign-off compares with the specification's goals.
 
@@ -591,14 +672,16 @@ The testbench prints three figures, which sign-off compares with the specificati
 Model checking
 ~~~~~~~~~~~~~~
 
-The pointer pipeline and the link protocol are model-checked in Murphi.
-make model runs both with rumur, outside CI, and the models' own note, "Protocol models", gives their sizes, what they leave out and each counterexample.
+The pointer pipeline, the link protocol and the two flow-control loops are model-checked in Murphi.
+make model runs them with rumur, outside CI, and the models' own note, "Protocol models", gives their sizes, what they leave out and each counterexample.
 
 - model/pointer.m is the partition's pointer pipeline, cycle by cycle, with the link array, head, head_next, tail, count, free map and free-slot buffer, and only the stall and forward stated under "Pointer rules". It runs at two queues and four slots (1,036 states, under a second).
 - model/link.m covers the messages between the walker's credits, a multicast staging FIFO, the enqueue arbiter and link, admission, the transmit credits and the tx handshake, at one port with two classes, a staging FIFO of two and a skid of two (123,744 states, 39 s). A message that a state does not expect is an error.
 
-Both check ownership of slots and credits, data, order within a queue and deadlock.
-make model also runs variants with the fixes of review findings R1 to R5 taken out, and each of them fails.
+- model/credit.m covers the unicast credit loop (outstanding credits, registered headroom, admission against unicast_share, admission events) and the walker's multicast space loop (copies in flight, registered space, admission against multicast_share), with the registers and delays of the RTL. A fabric may hold credits and spend them at any later edge. It runs at one port (17,749 states, 7 s) and at two ports (97,477 states, 59 s).
+
+They check ownership of slots and credits, data, order within a queue and deadlock, and credit.m also that no credited unicast descriptor and no multicast copy is dropped.
+make model also runs variants with the fixes of review findings R1 to R5 taken out, and variants of the credit and space loops without the outstanding count, without the space check or with each of their alignments off by one edge, and each of them fails.
 
 The models changed the specification in three places.
 

@@ -62,7 +62,7 @@ verify() {
     status=pass
   elif grep -q "error(s) found" "$build/$name.log"; then
     status=fail
-    message=$(grep -m 1 -E "Assertion failed|invariant .* failed|liveness property|deadlock|read of undefined|out of range" \
+    message=$(grep -m 1 -E "Assertion failed|invariant .* failed|liveness property|deadlock|read of undefined|out of range|not hit" \
       "$build/$name.log" | sed 's/^[[:space:]]*//; s/^.*: \([^:]*\)$/\1/; s/:$//' || true)
   else
     message="verifier exit $code, see build/model/$name.log"
@@ -73,16 +73,23 @@ failures=0
 
 case "$mode" in
   check)
-    for model in pointer link; do
-      prepare "$model" "$model"
-      verify "$model"
+    # name; model; constant settings
+    while IFS=';' read -r name source settings; do
+      # shellcheck disable=SC2086
+      prepare "$name" "$source" $settings
+      verify "$name"
       if [ "$status" = pass ]; then
-        printf '%-8s pass  %8s states  %6s s\n' "$model" "$states" "$seconds"
+        printf '%-18s pass  %8s states  %6s s\n' "$name" "$states" "$seconds"
       else
-        printf '%-8s %s  %8s states  %6s s  %s\n' "$model" "$status" "$states" "$seconds" "$message"
+        printf '%-18s %s  %8s states  %6s s  %s\n' "$name" "$status" "$states" "$seconds" "$message"
         failures=$((failures + 1))
       fi
-    done
+    done << 'MODELS'
+pointer;pointer;
+link;link;
+credit;credit;
+credit_two_ports;credit;PORTS=2 UNICAST_SHARE=1 FILL_THRESHOLD=1 MULTICAST_SHARE=1 MULTICAST_THRESHOLD=1 MAX_COPIES=1 MAX_BUCKET=1 STAGING_DEPTH=2 CREDIT_LIMIT=2
+MODELS
     ;;
 
   broken)
@@ -92,9 +99,9 @@ case "$mode" in
       prepare "$name" "$source" $settings
       verify "$name" --symmetry-reduction off
       if [ "$status" = fail ] && grep -q -E "$expected" "$build/$name.log"; then
-        printf '%-26s fails as expected  %8s states  %6s s  %s\n' "$name" "$states" "$seconds" "$message"
+        printf '%-30s fails as expected  %8s states  %6s s  %s\n' "$name" "$states" "$seconds" "$message"
       else
-        printf '%-26s NOT SHOWN (%s)  %s\n' "$name" "$status" "$message"
+        printf '%-30s NOT SHOWN (%s)  %s\n' "$name" "$status" "$message"
         failures=$((failures + 1))
       fi
     done << 'VARIANTS'
@@ -106,6 +113,15 @@ pointer_not_full_claim;pointer;in a store that is not full;CLAIM_NOT_FULL=true
 link_no_r4;link;watched descriptor;FIX_R4=false
 link_no_r5;link;liveness property "every descriptor leaves" violated;FIX_R5=false
 link_three_copies;link;liveness property "every descriptor leaves" violated;MAX_COPIES=3
+credit_no_outstanding;credit;credited unicast descriptor dropped;COUNT_OUTSTANDING=false CHECK_BOUNDS=false
+credit_headroom_before_credit;credit;credited unicast descriptor dropped;HEADROOM_AFTER_CREDIT=false CHECK_BOUNDS=false
+credit_fill_late;credit;credited unicast descriptor dropped;CREDIT_FILL_ON_TIME=false CHECK_BOUNDS=false
+credit_threshold_above_share;credit;credited unicast descriptor dropped;FILL_THRESHOLD=3
+walker_no_space;credit;multicast copy dropped;SPACE_CHECK=false CHECK_BOUNDS=false
+walker_space_before_issue;credit;multicast copy dropped;SPACE_AFTER_ISSUE=false CHECK_BOUNDS=false
+walker_fill_late;credit;multicast copy dropped;WALKER_FILL_ON_TIME=false CHECK_BOUNDS=false
+walker_threshold_above_share;credit;multicast copy dropped;MULTICAST_THRESHOLD=3
+walker_threshold_below_copies;credit;liveness property "every descriptor leaves and both loops return to rest" violated;MAX_COPIES=3
 VARIANTS
     ;;
 

@@ -13,10 +13,15 @@ module etm_config
   output logic [16*PORTS-1:0] credit_rate,
   output logic [8*PORTS-1:0] credit_burst,
   output logic [9*PORTS-1:0] fill_threshold,
+  output logic [9*PORTS-1:0] multicast_threshold,
   output logic [6:0] xoff_queue_threshold,
   output logic [8:0] xoff_free_threshold,
   input  logic [31:0] walks_completed,
   input  logic [6:0] replication_level,
+  input  logic [31:0] multicast_accepted,
+  input  logic [31:0] head_write_mark,
+  input  logic [31:0] empty_group_drops,
+  input  logic [31:0] walk_limit_errors,
 
   output logic table_valid,
   output logic table_chain,
@@ -26,6 +31,7 @@ module etm_config
   output logic [63:0] table_write_data,
   input  logic table_read_valid,
   input  logic [31:0] table_read_data,
+  input  logic tables_ready,
 
   output logic [PARTITIONS-1:0] cfg_valid,
   output logic cfg_write,
@@ -46,8 +52,13 @@ module etm_config
   logic word_head;
   logic word_chain;
   logic word_partition;
+  logic word_table;
+  logic word_memory;
 
-  logic issue;  // the cycle after the word is taken
+  logic start;
+  logic resume;
+  logic table_held;
+  logic issue;  // the cycle after the access starts
   logic request_clk;
   logic response_clk;
   logic response_load;
@@ -77,25 +88,35 @@ module etm_config
   assign word_head = (word.address[15:11] == 5'b00001);
   assign word_chain = (word.address[15:9] == 7'b0001000);
   assign word_partition = (word.address[15:10] == 6'b001000);
+  assign word_table = word_head | word_chain;
+
+  // A write of half 0 only fills the staging register, so it does not take the memory.
+  assign word_memory = word_table & !(word.kind == KIND_CONFIG_WRITE & !word.address[0]);
 
   // REQUEST
+  // An access to a table address taken while the walker initialises the head banks is held here until they
+  // are ready. Later configuration words wait in the fabric skid, as behind any access in progress.
+  assign start = take & (tables_ready | !word_table);
+  assign resume = table_held & tables_ready;
+
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
       issue <= 1'b0;
+      table_held <= 1'b0;
       target_top <= 1'b0;
       target_table <= 1'b0;
       target_partition <= 1'b0;
       table_valid <= 1'b0;
       cfg_valid <= '0;
     end else begin
-      issue <= take;
+      issue <= start | resume;
+      table_held <= (take & word_table & !tables_ready) | (table_held & !tables_ready);
       if (take) begin
         target_top <= word_top;
-        target_table <= word_head | word_chain;
+        target_table <= word_table;
         target_partition <= word_partition;
       end
-      // A write of half 0 only fills the staging register, so it does not take the memory.
-      table_valid <= take & (word_head | word_chain) & !(word.kind == KIND_CONFIG_WRITE & !word.address[0]);
+      table_valid <= (start & word_memory) | (resume & !(request_write & !request_address[0]));
       for (int part = 0; part < PARTITIONS; part++) begin
         cfg_valid[part] <= take & word_partition & (word.address[9:8] == part[1:0]);
       end
@@ -166,9 +187,11 @@ module etm_config
     logic rate_clk;
     logic burst_clk;
     logic fill_clk;
+    logic multicast_clk;
     logic [15:0] rate;
     logic [7:0] burst;
     logic [8:0] fill;
+    logic [8:0] multicast;
 
     etm_clock_gate u_rate_gate (
       .clk        (clk),
@@ -191,6 +214,13 @@ module etm_config
       .gated_clk  (fill_clk)
     );
 
+    etm_clock_gate u_multicast_gate (
+      .clk        (clk),
+      .enable     ((top_write & (request_address[7:0] == 8'h40 + port[7:0])) | !logic_rst_n),
+      .test_enable(scan_en),
+      .gated_clk  (multicast_clk)
+    );
+
     always_ff @(posedge rate_clk) begin
       if (!logic_rst_n) begin
         rate <= 16'd37;
@@ -209,15 +239,24 @@ module etm_config
 
     always_ff @(posedge fill_clk) begin
       if (!logic_rst_n) begin
-        fill <= 9'd48;
+        fill <= 9'd40;
       end else begin
         fill <= request_data[8:0];
+      end
+    end
+
+    always_ff @(posedge multicast_clk) begin
+      if (!logic_rst_n) begin
+        multicast <= 9'd22;
+      end else begin
+        multicast <= request_data[8:0];
       end
     end
 
     assign credit_rate[16*port +: 16] = rate;
     assign credit_burst[8*port +: 8] = burst;
     assign fill_threshold[9*port +: 9] = fill;
+    assign multicast_threshold[9*port +: 9] = multicast;
   end
 
   logic xoff_queue_clk;
@@ -265,9 +304,14 @@ module etm_config
           4'h1: top_read_data[8:0] = xoff_free_threshold;
           4'h2: top_read_data = walks_completed;
           4'h3: top_read_data[6:0] = replication_level;
+          4'h4: top_read_data = multicast_accepted;
+          4'h5: top_read_data = head_write_mark;
+          4'h6: top_read_data = empty_group_drops;
+          4'h7: top_read_data = walk_limit_errors;
           default: top_read_data = 32'd0;
         endcase
       end
+      4'h4: top_read_data[8:0] = multicast_threshold[9*request_address[3:0] +: 9];
       default: top_read_data = 32'd0;
     endcase
   end
@@ -335,5 +379,11 @@ module etm_config
       response_data <= partition_read_data;
     end
   end
+
+  // CHECKS
+  table_after_init: assert property (@(posedge clk) disable iff (!logic_rst_n)
+    !table_valid || tables_ready);
+  held_only_for_tables: assert property (@(posedge clk) disable iff (!logic_rst_n)
+    !table_held || (target_table && !idle && !issue));
 
 endmodule

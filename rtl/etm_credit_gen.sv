@@ -16,8 +16,11 @@ module etm_credit_gen
   input  logic [8:0] xoff_free_threshold,
 
   input  logic [6:0] replication_level,
-  input  logic [36*PARTITIONS-1:0] fill_occupancy,
+  input  logic [36*PARTITIONS-1:0] fill_unicast,
   input  logic [9*PARTITIONS-1:0] fill_free,
+  input  logic [PARTITIONS-1:0] admission_valid,
+  input  logic [PARTITIONS-1:0] admission_multicast,
+  input  logic [2*PARTITIONS-1:0] admission_port,
 
   input  logic response_valid,
   input  logic [5:0] response_tag,
@@ -34,8 +37,15 @@ module etm_credit_gen
   logic holding;
   logic tick;
 
+  logic [8:0] fill [PORTS];
+  logic [PARTITIONS-1:0] event_valid;
+  logic [PARTITIONS-1:0] event_multicast;
+  logic [1:0] event_port [PARTITIONS];
+  logic [4:0] allowed [PORTS];
+  logic [PORTS-1:0] allowed_any;
+
   logic [15:0] bucket [PORTS];
-  logic [PORTS-1:0] fill_below;
+  logic [3:0] bucket_count [PORTS];
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] upper;
   logic [PORTS-1:0] eligible_upper;
@@ -43,12 +53,39 @@ module etm_credit_gen
   logic [PORTS-1:0] grant_any;
   logic [PORTS-1:0] grant;
   logic [3:0] grant_port;
+  logic [3:0] grant_count;
   logic [3:0] last_port;
   logic send_credit;
   logic [3:0] count [PORTS];
 
   logic queue_high;
   logic free_low;
+
+  // Room above 31 or below 0 gives the same headroom whatever a credit of up to 15 takes from it, so only five
+  // bits go on to the subtraction of the count.
+  function automatic logic [4:0] near(input logic [10:0] room);
+    logic [4:0] result;
+    if (room[10]) begin
+      result = 5'd0;
+    end else if (room[9:5] != 5'd0) begin
+      result = 5'd31;
+    end else begin
+      result = room[4:0];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [4:0] capped(input logic [5:0] room);
+    logic [4:0] result;
+    if (room[5]) begin
+      result = 5'd0;
+    end else if (room[4:0] > 5'd16) begin
+      result = 5'd16;
+    end else begin
+      result = room[4:0];
+    end
+    return result;
+  endfunction
 
   // TIME REFERENCE
   // After either reset the buckets hold for four cycles while the synchronized time settles, and the reference is
@@ -88,22 +125,110 @@ module etm_credit_gen
     end
   end
 
-  // FILL
-  for (genvar port = 0; port < PORTS; port++) begin : gen_fill
-    always_ff @(posedge clk) begin
-      if (!logic_rst_n) begin
-        fill_below[port] <= 1'b1;
-      end else begin
-        fill_below[port] <= (fill_occupancy[9*port +: 9] < fill_threshold[9*port +: 9]);
+  // FILL AND ADMISSION CAPTURE
+  // The wire from a far partition takes the whole budget of these paths, so the partitions' registers are
+  // captured with no logic in front.
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      for (int port = 0; port < PORTS; port++) begin
+        fill[port] <= 9'd0;
+      end
+      for (int part = 0; part < PARTITIONS; part++) begin
+        event_valid[part] <= 1'b0;
+        event_multicast[part] <= 1'b0;
+        event_port[part] <= 2'd0;
+      end
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        fill[port] <= fill_unicast[9*port +: 9];
+      end
+      for (int part = 0; part < PARTITIONS; part++) begin
+        event_valid[part] <= admission_valid[part];
+        event_multicast[part] <= admission_multicast[part];
+        event_port[part] <= admission_port[2*part +: 2];
       end
     end
+  end
+
+  // OUTSTANDING CREDITS AND HEADROOM
+  // Outstanding counts descriptors credited and not yet seen at admission. The headroom is formed from the fill of
+  // the previous cycle. That is conservative, because the fill rises only with an admission event of the same
+  // cycle, and the event lowers outstanding by as much. An event that finds outstanding at zero came without a
+  // credit, so it takes one off the headroom instead.
+  for (genvar port = 0; port < PORTS; port++) begin : gen_headroom
+    localparam int PART = port / PORTS_PER_PARTITION;
+    localparam int LOCAL = port % PORTS_PER_PARTITION;
+
+    logic arrival;
+    logic uncredited;
+    logic [8:0] outstanding;
+    logic [8:0] outstanding_less;
+    logic [10:0] room;
+    logic [4:0] room_near;
+    logic [5:0] room_sent;
+    logic [4:0] headroom;  // up to 16, one more than a credit takes
+    logic headroom_one;  // at least 1
+    logic headroom_two;  // at least 2
+    logic outstanding_zero;
+
+    assign arrival = event_valid[PART] & !event_multicast[PART] & (event_port[PART] == LOCAL[1:0]);
+    assign uncredited = arrival & outstanding_zero;
+    assign outstanding_less = uncredited ? 9'd0 : outstanding - {8'd0, arrival};
+
+    always_comb begin
+      if (!uncredited) begin
+        allowed[port] = headroom;
+      end else if (headroom != 5'd0) begin
+        allowed[port] = headroom - 5'd1;
+      end else begin
+        allowed[port] = 5'd0;
+      end
+    end
+
+    // The port choice waits on this, so it comes from flags registered with the headroom.
+    assign allowed_any[port] = uncredited ? headroom_two : headroom_one;
+
+    // Signed, since a lowered threshold can leave the port above it.
+    assign room = {2'b00, fill_threshold[9*port +: 9]} - {2'b00, fill[port]} - {2'b00, outstanding_less};
+    assign room_near = near(room);
+    assign room_sent = {1'b0, room_near} - {2'b00, count[port]};
+
+    always_ff @(posedge clk) begin
+      if (!logic_rst_n) begin
+        outstanding <= 9'd0;
+        outstanding_zero <= 1'b1;
+        headroom <= 5'd0;
+        headroom_one <= 1'b0;
+        headroom_two <= 1'b0;
+      end else if (send_credit & grant[port]) begin
+        outstanding <= outstanding_less + {5'd0, count[port]};
+        outstanding_zero <= 1'b0;
+        headroom <= capped(room_sent);
+        headroom_one <= !room_sent[5] & (room_sent[4:0] >= 5'd1);
+        headroom_two <= !room_sent[5] & (room_sent[4:0] >= 5'd2);
+      end else begin
+        outstanding <= outstanding_less;
+        outstanding_zero <= (outstanding_less == 9'd0);
+        headroom <= capped({1'b0, room_near});
+        headroom_one <= (room_near >= 5'd1);
+        headroom_two <= (room_near >= 5'd2);
+      end
+    end
+
+    // CHECKS
+    flags_match: assert property (@(posedge clk) disable iff (!logic_rst_n)
+      outstanding_zero == (outstanding == 9'd0) && headroom_one == (headroom >= 5'd1) && headroom_two == (headroom >= 5'd2));
+    credit_within_threshold: assert property (@(posedge clk) disable iff (!logic_rst_n)
+      !(send_credit & grant[port]) ||
+      ({2'b00, outstanding_less} + {2'b00, fill[port]} + {7'd0, count[port]} <= {2'b00, $past(fill_threshold[9*port +: 9])}));
   end
 
   // PORT CHOICE
   // Round robin from the port after the last one served, with no credit in a cycle that carries a read response.
   for (genvar port = 0; port < PORTS; port++) begin : gen_eligible
-    assign eligible[port] = !holding & (bucket[port][15:8] != 8'd0) & fill_below[port];
-    assign count[port] = (bucket[port][15:12] != 4'd0) ? 4'd15 : bucket[port][11:8];
+    assign eligible[port] = !holding & (bucket[port][15:8] != 8'd0) & allowed_any[port];
+    assign bucket_count[port] = (bucket[port][15:12] != 4'd0) ? 4'd15 : bucket[port][11:8];
+    assign count[port] = (allowed[port] < {1'b0, bucket_count[port]}) ? allowed[port][3:0] : bucket_count[port];
   end
 
   assign upper = 16'hFFFE << last_port;
@@ -113,10 +238,13 @@ module etm_credit_gen
   assign grant = (eligible_upper != '0) ? grant_upper : grant_any;
   assign send_credit = !response_valid & (eligible != '0);
 
+  // The grant is one-hot, so the count is selected by it directly rather than by the encoded port.
   always_comb begin
     grant_port = 4'd0;
+    grant_count = 4'd0;
     for (int port = 0; port < PORTS; port++) begin
       grant_port = grant_port | (grant[port] ? port[3:0] : 4'd0);
+      grant_count = grant_count | (grant[port] ? count[port] : 4'd0);
     end
   end
 
@@ -188,7 +316,7 @@ module etm_credit_gen
     if (response_valid) begin
       crd_data <= {2'b10, response_tag, response_data};
     end else begin
-      crd_data <= {4'b0000, grant_port, 28'd0, count[grant_port]};
+      crd_data <= {4'b0000, grant_port, 28'd0, grant_count};
     end
   end
 

@@ -13,18 +13,21 @@ module etm_part_config (
   output logic [31:0]       cfg_read_data,
 
   // SETTINGS
-  output logic [3:0][8:0]   share,
+  output logic [3:0][8:0]   unicast_share,
+  output logic [3:0][8:0]   multicast_share,
   output logic [3:0][7:0]   strict_mask,
   output logic [31:0][13:0] quantum,
 
   // STATUS
   input  logic [3:0][31:0]  drops,
-  input  logic [3:0][8:0]   occupancy,
+  input  logic [3:0][8:0]   unicast_occupancy,
+  input  logic [3:0][8:0]   multicast_occupancy,
   input  logic [8:0]        free_count,
   input  logic [31:0][8:0]  queue_count
 );
 
-  localparam logic [8:0] SHARE_RESET = 9'd64;
+  localparam logic [8:0] UNICAST_SHARE_RESET = 9'd40;
+  localparam logic [8:0] MULTICAST_SHARE_RESET = 9'd22;
   localparam logic [7:0] STRICT_MASK_RESET = 8'h00;
   localparam logic [13:0] QUANTUM_RESET = 14'd512;
 
@@ -34,14 +37,17 @@ module etm_part_config (
   logic [13:0] request_data;
   logic register_write;
 
-  logic [3:0] share_enable;
-  logic [3:0] share_clk;
+  logic [3:0] unicast_enable;
+  logic [3:0] unicast_clk;
+  logic [3:0] multicast_enable;
+  logic [3:0] multicast_clk;
   logic [3:0] strict_enable;
   logic [3:0] strict_clk;
   logic [31:0] quantum_enable;
   logic [31:0] quantum_clk;
 
-  logic [8:0] share_data;
+  logic [8:0] unicast_data;
+  logic [8:0] multicast_data;
   logic [7:0] strict_data;
   logic [13:0] quantum_data;
   logic [31:0] read_value;
@@ -68,22 +74,32 @@ module etm_part_config (
 
   // WRITABLE REGISTERS
   // One gate per register. Reset opens every gate and loads the reset value.
-  assign share_data = rst_n ? request_data[8:0] : SHARE_RESET;
+  assign unicast_data = rst_n ? request_data[8:0] : UNICAST_SHARE_RESET;
+  assign multicast_data = rst_n ? request_data[8:0] : MULTICAST_SHARE_RESET;
   assign strict_data = rst_n ? request_data[7:0] : STRICT_MASK_RESET;
   assign quantum_data = rst_n ? request_data[13:0] : QUANTUM_RESET;
 
   for (genvar p = 0; p < 4; p++) begin : g_port
-    logic [8:0] share_register;
+    logic [8:0] unicast_register;
+    logic [8:0] multicast_register;
     logic [7:0] strict_register;
 
-    assign share_enable[p] = (register_write && request_address == 8'h00 + 8'(p)) || !rst_n;
+    assign unicast_enable[p] = (register_write && request_address == 8'h00 + 8'(p)) || !rst_n;
     assign strict_enable[p] = (register_write && request_address == 8'h04 + 8'(p)) || !rst_n;
+    assign multicast_enable[p] = (register_write && request_address == 8'h08 + 8'(p)) || !rst_n;
 
-    etm_clock_gate u_share_gate (
+    etm_clock_gate u_unicast_gate (
       .clk        (clk),
-      .enable     (share_enable[p]),
+      .enable     (unicast_enable[p]),
       .test_enable(scan_en),
-      .gated_clk  (share_clk[p])
+      .gated_clk  (unicast_clk[p])
+    );
+
+    etm_clock_gate u_multicast_gate (
+      .clk        (clk),
+      .enable     (multicast_enable[p]),
+      .test_enable(scan_en),
+      .gated_clk  (multicast_clk[p])
     );
 
     etm_clock_gate u_strict_gate (
@@ -93,15 +109,20 @@ module etm_part_config (
       .gated_clk  (strict_clk[p])
     );
 
-    always_ff @(posedge share_clk[p]) begin
-      share_register <= share_data;
+    always_ff @(posedge unicast_clk[p]) begin
+      unicast_register <= unicast_data;
+    end
+
+    always_ff @(posedge multicast_clk[p]) begin
+      multicast_register <= multicast_data;
     end
 
     always_ff @(posedge strict_clk[p]) begin
       strict_register <= strict_data;
     end
 
-    assign share[p] = share_register;
+    assign unicast_share[p] = unicast_register;
+    assign multicast_share[p] = multicast_register;
     assign strict_mask[p] = strict_register;
   end
 
@@ -130,9 +151,11 @@ module etm_part_config (
     case (request_address[7:5])
       3'd0: begin
         if (request_address[4:2] == 3'd0)
-          read_value = 32'(share[request_address[1:0]]);
+          read_value = 32'(unicast_share[request_address[1:0]]);
         else if (request_address[4:2] == 3'd1)
           read_value = 32'(strict_mask[request_address[1:0]]);
+        else if (request_address[4:2] == 3'd2)
+          read_value = 32'(multicast_share[request_address[1:0]]);
       end
       3'd1: begin
         read_value = 32'(quantum[request_address[4:0]]);
@@ -141,9 +164,11 @@ module etm_part_config (
         if (request_address[4:2] == 3'd0)
           read_value = drops[request_address[1:0]];
         else if (request_address[4:2] == 3'd1)
-          read_value = 32'(occupancy[request_address[1:0]]);
+          read_value = 32'(unicast_occupancy[request_address[1:0]]);
         else if (request_address[4:0] == 5'h08)
           read_value = 32'(free_count);
+        else if (request_address[4:2] == 3'd4)
+          read_value = 32'(multicast_occupancy[request_address[1:0]]);
       end
       3'd3: begin
         read_value = 32'(queue_count[request_address[4:0]]);

@@ -15,6 +15,10 @@ module etm_part_dequeue (
   output logic       charge_valid,
   output logic [4:0] charge_queue,
 
+  // OCCUPANCY RELEASE
+  output logic       release_valid,
+  output logic [1:0] release_port,
+
   // DELIVERY TO THE TRANSMIT PORTS
   output logic [3:0] deliver_valid
 );
@@ -44,6 +48,10 @@ module etm_part_dequeue (
   // The length is charged from the bank output as the read returns.
   assign charge_valid = read_valid && read_dwrr;
   assign charge_queue = read_queue;
+
+  // The port's occupancy falls as the read returns, when the descriptor's kind is known.
+  assign release_valid = read_valid;
+  assign release_port = read_queue[4:3];
 
   // BANK MULTIPLEXER STAGE
   always_ff @(posedge clk) begin

@@ -11,6 +11,7 @@ module etm_part_store (
   input  logic        read_enable,
   input  logic [7:0]  read_slot,
   output logic [13:0] bank_length,
+  output logic        bank_multicast,
   output logic [63:0] read_data
 );
 
@@ -33,8 +34,8 @@ module etm_part_store (
   end
 
   // BANK MULTIPLEXER
-  // The length feeds the deficit charge, the longest path from the banks, so its
-  // multiplexer has a select register of its own.
+  // The length feeds the deficit charge and the kind feeds the occupancy release, the
+  // longest paths from the banks, so their multiplexer has a select register of its own.
   always_ff @(posedge clk) begin
     if (read_enable) begin
       read_bank <= read_slot[7:6];
@@ -48,8 +49,10 @@ module etm_part_store (
 
   always_comb begin
     bank_length = 14'd0;
+    bank_multicast = 1'b0;
     for (int b = 0; b < 4; b++) begin
       bank_length = bank_length | (bank_read_data[b][44:31] & {14{length_bank[b]}});
+      bank_multicast = bank_multicast | (bank_read_data[b][62] & length_bank[b]);
     end
   end
 

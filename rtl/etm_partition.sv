@@ -23,8 +23,14 @@ module etm_partition #(
   output logic [31:0]  cfg_read_data,
 
   // FILL
-  output logic [35:0]  fill_occupancy,
+  output logic [35:0]  fill_unicast,
+  output logic [35:0]  fill_multicast,
   output logic [8:0]   fill_free,
+
+  // ADMISSION EVENTS
+  output logic         admission_valid,
+  output logic         admission_multicast,
+  output logic [1:0]   admission_port,
 
   // TRANSMIT LINKS
   output logic [3:0]   tx_valid,
@@ -35,7 +41,8 @@ module etm_partition #(
   logic reset_boundary;
   logic logic_rst_n;
 
-  logic [3:0][8:0] share;
+  logic [3:0][8:0] unicast_share;
+  logic [3:0][8:0] multicast_share;
   logic [3:0][7:0] strict_mask;
   logic [31:0][13:0] quantum;
 
@@ -45,7 +52,11 @@ module etm_partition #(
   logic admit;
   logic [4:0] admit_queue;
   logic [63:0] admit_data;
-  logic [3:0][8:0] occupancy;
+  logic arrival_valid;
+  logic arrival_multicast;
+  logic [1:0] arrival_port;
+  logic [3:0][8:0] unicast_occupancy;
+  logic [3:0][8:0] multicast_occupancy;
   logic [3:0][31:0] drops;
 
   logic [31:0] queue_nonempty;
@@ -67,6 +78,9 @@ module etm_partition #(
   logic [4:0] charge_queue;
   logic [3:0] deliver_valid;
   logic [13:0] bank_length;
+  logic bank_multicast;
+  logic release_valid;
+  logic [1:0] release_port;
   logic [63:0] read_data;
   logic [3:0] credit_return;
 
@@ -91,39 +105,48 @@ module etm_partition #(
 
   // CONFIGURATION
   etm_part_config u_config (
-    .clk           (clk),
-    .rst_n         (logic_rst_n),
-    .scan_en       (scan_en),
-    .cfg_valid     (cfg_valid),
-    .cfg_write     (cfg_write),
-    .cfg_address   (cfg_address),
-    .cfg_write_data(cfg_write_data),
-    .cfg_read_valid(cfg_read_valid),
-    .cfg_read_data (cfg_read_data),
-    .share         (share),
-    .strict_mask   (strict_mask),
-    .quantum       (quantum),
-    .drops         (drops),
-    .occupancy     (occupancy),
-    .free_count    (free_count),
-    .queue_count   (queue_count)
+    .clk                (clk),
+    .rst_n              (logic_rst_n),
+    .scan_en            (scan_en),
+    .cfg_valid          (cfg_valid),
+    .cfg_write          (cfg_write),
+    .cfg_address        (cfg_address),
+    .cfg_write_data     (cfg_write_data),
+    .cfg_read_valid     (cfg_read_valid),
+    .cfg_read_data      (cfg_read_data),
+    .unicast_share      (unicast_share),
+    .multicast_share    (multicast_share),
+    .strict_mask        (strict_mask),
+    .quantum            (quantum),
+    .drops              (drops),
+    .unicast_occupancy  (unicast_occupancy),
+    .multicast_occupancy(multicast_occupancy),
+    .free_count         (free_count),
+    .queue_count        (queue_count)
   );
 
   // ADMISSION
   etm_part_ingress u_ingress (
-    .clk        (clk),
-    .rst_n      (logic_rst_n),
-    .enq_valid  (enq_valid),
-    .enq_data   (enq_data),
-    .enq_ready  (enq_ready),
-    .slot_ready (slot_ready),
-    .share      (share),
-    .admit      (admit),
-    .admit_queue(admit_queue),
-    .admit_data (admit_data),
-    .port_granted(port_granted),
-    .occupancy  (occupancy),
-    .drops      (drops)
+    .clk                (clk),
+    .rst_n              (logic_rst_n),
+    .enq_valid          (enq_valid),
+    .enq_data           (enq_data),
+    .enq_ready          (enq_ready),
+    .slot_ready         (slot_ready),
+    .unicast_share      (unicast_share),
+    .multicast_share    (multicast_share),
+    .admit              (admit),
+    .admit_queue        (admit_queue),
+    .admit_data         (admit_data),
+    .arrival_valid      (arrival_valid),
+    .arrival_multicast  (arrival_multicast),
+    .arrival_port       (arrival_port),
+    .release_valid      (release_valid),
+    .release_port       (release_port),
+    .release_multicast  (bank_multicast),
+    .unicast_occupancy  (unicast_occupancy),
+    .multicast_occupancy(multicast_occupancy),
+    .drops              (drops)
   );
 
   etm_part_free_list u_free_list (
@@ -155,14 +178,15 @@ module etm_partition #(
 
   // STORE
   etm_part_store u_store (
-    .clk         (clk),
-    .write_enable(admit),
-    .write_slot  (free_slot),
-    .write_data  (admit_data),
-    .read_enable (pop),
-    .read_slot   (pop_slot),
-    .bank_length (bank_length),
-    .read_data   (read_data)
+    .clk           (clk),
+    .write_enable  (admit),
+    .write_slot    (free_slot),
+    .write_data    (admit_data),
+    .read_enable   (pop),
+    .read_slot     (pop_slot),
+    .bank_length   (bank_length),
+    .bank_multicast(bank_multicast),
+    .read_data     (read_data)
   );
 
   // SCHEDULER
@@ -210,6 +234,8 @@ module etm_partition #(
     .pop          (pop),
     .charge_valid (charge_valid),
     .charge_queue (charge_queue),
+    .release_valid(release_valid),
+    .release_port (release_port),
     .deliver_valid(deliver_valid)
   );
 
@@ -231,14 +257,24 @@ module etm_partition #(
     );
   end
 
-  // FILL REGISTERS
+  // FILL AND ADMISSION EVENT REGISTERS
+  // An event leaves in the same cycle as the first fill value that counts its admission,
+  // so the top can subtract it from its own counts without a window of double counting.
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
-      fill_occupancy <= 36'd0;
+      fill_unicast <= 36'd0;
+      fill_multicast <= 36'd0;
       fill_free <= 9'd256;
+      admission_valid <= 1'b0;
+      admission_multicast <= 1'b0;
+      admission_port <= 2'd0;
     end else begin
-      fill_occupancy <= occupancy;
+      fill_unicast <= unicast_occupancy;
+      fill_multicast <= multicast_occupancy;
       fill_free <= free_count;
+      admission_valid <= arrival_valid;
+      admission_multicast <= arrival_multicast;
+      admission_port <= arrival_port;
     end
   end
 
@@ -252,9 +288,29 @@ module etm_partition #(
     return total;
   endfunction
 
+  function automatic logic [9:0] port_counted(input logic [31:0][8:0] counts, input int port);
+    logic [9:0] total;
+    total = 10'd0;
+    for (int c = 0; c < 8; c++) begin
+      total = total + 10'(counts[8*port + c]);
+    end
+    return total;
+  endfunction
+
   // Every slot is free, in a queue's list, or being popped.
   slots_accounted: assert property (@(posedge clk) disable iff (!logic_rst_n)
     10'(free_count) + 10'(grant_valid) + counted(queue_count) == 10'd256);
+
+  // A port's occupancy covers its queued descriptors and those granted and not yet read.
+  for (genvar p = 0; p < 4; p++) begin : g_check
+    occupancy_accounted: assert property (@(posedge clk) disable iff (!logic_rst_n)
+      10'(unicast_occupancy[p]) + 10'(multicast_occupancy[p]) ==
+      port_counted(queue_count, p) + 10'(grant_valid && grant_register_queue[4:3] == 2'(p)) +
+      10'(release_valid && release_port == 2'(p)));
+    grant_needs_occupancy: assert property (@(posedge clk) disable iff (!logic_rst_n)
+      !port_granted[p] || unicast_occupancy[p] != 9'd0 || multicast_occupancy[p] != 9'd0);
+  end
+
   grant_to_delivery: assert property (@(posedge clk) disable iff (!logic_rst_n)
     !($past(grant_valid, 2) && $past(logic_rst_n) && $past(logic_rst_n, 2)) ||
     deliver_valid[$past(grant_register_queue[4:3], 2)]);

@@ -14,7 +14,11 @@ module etm_repl_queue
   input  logic descriptor_take,
   input  logic [1:0] walks_ended,
 
-  output logic [6:0] level  // accepted and not yet walked
+  output logic [6:0] level,  // accepted and not yet walked
+
+  input  logic head_write,  // group head table write
+  output logic [31:0] multicast_accepted,
+  output logic [31:0] head_write_mark
 );
 
   localparam int INDEX = $clog2(REPLICATION_DEPTH);
@@ -27,6 +31,7 @@ module etm_repl_queue
   logic [6:0] level_next;
   logic [WORD_WIDTH-1:0] read_data;
   logic [8:0] unused_read_bits;  // kind, port and class
+  logic accepted;
 
   // WRITE SIDE
   assign write = head_multicast & room;
@@ -44,6 +49,24 @@ module etm_repl_queue
       write_pointer <= write_pointer + {{(INDEX-1){1'b0}}, write};
       level <= level_next;
       room <= (level_next != REPLICATION_DEPTH[6:0]);
+    end
+  end
+
+  // ACCEPTANCE COUNT AND HEAD WRITE MARK
+  // The write decision arrives late from the fabric receiver, so the count takes it one cycle later. The mark
+  // still counts every descriptor ahead of the head write's configuration word, which was accepted at least two
+  // edges before the write.
+  always_ff @(posedge clk) begin
+    if (!logic_rst_n) begin
+      accepted <= 1'b0;
+      multicast_accepted <= 32'd0;
+      head_write_mark <= 32'd0;
+    end else begin
+      accepted <= write;
+      multicast_accepted <= multicast_accepted + {31'd0, accepted};
+      if (head_write) begin
+        head_write_mark <= multicast_accepted;
+      end
     end
   end
 

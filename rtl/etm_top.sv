@@ -45,6 +45,11 @@ module etm_top
   logic [1:0] walks_ended;
   logic [31:0] walks_completed;
   logic [6:0] replication_level;
+  logic [31:0] empty_group_drops;
+  logic [31:0] walk_limit_errors;
+  logic [31:0] multicast_accepted;
+  logic [31:0] head_write_mark;
+  logic head_write;
 
   logic table_valid;
   logic table_chain;
@@ -54,6 +59,7 @@ module etm_top
   logic [63:0] table_write_data;
   logic table_read_valid;
   logic [31:0] table_read_data;
+  logic tables_ready;
 
   logic [PARTITIONS*TARGETS_PER_ENTRY-1:0] copy_select;
   logic [5*TARGETS_PER_ENTRY-1:0] copy_target;
@@ -63,6 +69,7 @@ module etm_top
   logic [16*PORTS-1:0] credit_rate;
   logic [8*PORTS-1:0] credit_burst;
   logic [9*PORTS-1:0] fill_threshold;
+  logic [9*PORTS-1:0] multicast_threshold;
   logic [6:0] xoff_queue_threshold;
   logic [8:0] xoff_free_threshold;
   logic response_valid;
@@ -80,8 +87,12 @@ module etm_top
   logic [31:0] cfg_write_data;
   logic [PARTITIONS-1:0] cfg_read_valid;
   logic [32*PARTITIONS-1:0] cfg_read_data;
-  logic [36*PARTITIONS-1:0] fill_occupancy;
+  logic [36*PARTITIONS-1:0] fill_unicast;
+  logic [36*PARTITIONS-1:0] fill_multicast;
   logic [9*PARTITIONS-1:0] fill_free;
+  logic [PARTITIONS-1:0] admission_valid;
+  logic [PARTITIONS-1:0] admission_multicast;
+  logic [2*PARTITIONS-1:0] admission_port;
 
   logic unused_scan_in;
 
@@ -131,10 +142,15 @@ module etm_top
     .credit_rate         (credit_rate),
     .credit_burst        (credit_burst),
     .fill_threshold      (fill_threshold),
+    .multicast_threshold (multicast_threshold),
     .xoff_queue_threshold(xoff_queue_threshold),
     .xoff_free_threshold (xoff_free_threshold),
     .walks_completed     (walks_completed),
     .replication_level   (replication_level),
+    .multicast_accepted  (multicast_accepted),
+    .head_write_mark     (head_write_mark),
+    .empty_group_drops   (empty_group_drops),
+    .walk_limit_errors   (walk_limit_errors),
     .table_valid         (table_valid),
     .table_chain         (table_chain),
     .table_write         (table_write),
@@ -143,6 +159,7 @@ module etm_top
     .table_write_data    (table_write_data),
     .table_read_valid    (table_read_valid),
     .table_read_data     (table_read_data),
+    .tables_ready        (tables_ready),
     .cfg_valid           (cfg_valid),
     .cfg_write           (cfg_write),
     .cfg_address         (cfg_address),
@@ -155,40 +172,53 @@ module etm_top
   );
 
   // MULTICAST REPLICATION
+  assign head_write = table_valid & !table_chain & table_write;
+
   etm_repl_queue u_repl_queue (
-    .clk             (clk),
-    .logic_rst_n     (logic_rst_n),
-    .head_multicast  (head_multicast),
-    .head_word       (head_word),
-    .room            (replication_room),
-    .descriptor_valid(descriptor_valid),
-    .descriptor      (descriptor),
-    .descriptor_take (descriptor_take),
-    .walks_ended     (walks_ended),
-    .level           (replication_level)
+    .clk               (clk),
+    .logic_rst_n       (logic_rst_n),
+    .head_multicast    (head_multicast),
+    .head_word         (head_word),
+    .room              (replication_room),
+    .descriptor_valid  (descriptor_valid),
+    .descriptor        (descriptor),
+    .descriptor_take   (descriptor_take),
+    .walks_ended       (walks_ended),
+    .level             (replication_level),
+    .head_write        (head_write),
+    .multicast_accepted(multicast_accepted),
+    .head_write_mark   (head_write_mark)
   );
 
   etm_mcast_walker u_mcast_walker (
-    .clk             (clk),
-    .logic_rst_n     (logic_rst_n),
-    .scan_en         (scan_en),
-    .descriptor_valid(descriptor_valid),
-    .descriptor      (descriptor),
-    .descriptor_take (descriptor_take),
-    .walks_ended     (walks_ended),
-    .walks_completed (walks_completed),
-    .table_valid     (table_valid),
-    .table_chain     (table_chain),
-    .table_write     (table_write),
-    .table_index     (table_index),
-    .table_half      (table_half),
-    .table_write_data(table_write_data),
-    .table_read_valid(table_read_valid),
-    .table_read_data (table_read_data),
-    .copy_select     (copy_select),
-    .copy_target     (copy_target),
-    .copy_body       (copy_body),
-    .multicast_credit(multicast_credit)
+    .clk                (clk),
+    .logic_rst_n        (logic_rst_n),
+    .scan_en            (scan_en),
+    .descriptor_valid   (descriptor_valid),
+    .descriptor         (descriptor),
+    .descriptor_take    (descriptor_take),
+    .walks_ended        (walks_ended),
+    .walks_completed    (walks_completed),
+    .empty_group_drops  (empty_group_drops),
+    .walk_limit_errors  (walk_limit_errors),
+    .table_valid        (table_valid),
+    .table_chain        (table_chain),
+    .table_write        (table_write),
+    .table_index        (table_index),
+    .table_half         (table_half),
+    .table_write_data   (table_write_data),
+    .table_read_valid   (table_read_valid),
+    .table_read_data    (table_read_data),
+    .tables_ready       (tables_ready),
+    .copy_select        (copy_select),
+    .copy_target        (copy_target),
+    .copy_body          (copy_body),
+    .multicast_credit   (multicast_credit),
+    .multicast_threshold(multicast_threshold),
+    .fill_multicast     (fill_multicast),
+    .admission_valid    (admission_valid),
+    .admission_multicast(admission_multicast),
+    .admission_port     (admission_port)
   );
 
   // STAGING AND ENQUEUE, ONE PER PARTITION
@@ -235,8 +265,11 @@ module etm_top
     .xoff_queue_threshold(xoff_queue_threshold),
     .xoff_free_threshold (xoff_free_threshold),
     .replication_level   (replication_level),
-    .fill_occupancy      (fill_occupancy),
+    .fill_unicast        (fill_unicast),
     .fill_free           (fill_free),
+    .admission_valid     (admission_valid),
+    .admission_multicast (admission_multicast),
+    .admission_port      (admission_port),
     .response_valid      (response_valid),
     .response_tag        (response_tag),
     .response_data       (response_data),
@@ -249,95 +282,111 @@ module etm_top
   // The transmit pins go straight to the top's ports, because the partition output registers are the port
   // registers of the transmit links.
   etm_partition u_part0 (
-    .clk           (clk),
-    .rst_n         (port_rst_n),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in[0 +: PARTITION_SCAN_CHAINS]),
-    .scan_out      (scan_out[0 +: PARTITION_SCAN_CHAINS]),
-    .enq_valid     (enq_valid[0]),
-    .enq_data      (enq_data[0 +: WORD_WIDTH]),
-    .enq_ready     (enq_ready[0]),
-    .cfg_valid     (cfg_valid[0]),
-    .cfg_write     (cfg_write),
-    .cfg_address   (cfg_address),
-    .cfg_write_data(cfg_write_data),
-    .cfg_read_valid(cfg_read_valid[0]),
-    .cfg_read_data (cfg_read_data[0 +: 32]),
-    .fill_occupancy(fill_occupancy[0 +: 36]),
-    .fill_free     (fill_free[0 +: 9]),
-    .tx_valid      (tx_valid[0 +: PORTS_PER_PARTITION]),
-    .tx_data       (tx_data[0 +: WORD_WIDTH*PORTS_PER_PARTITION]),
-    .tx_ready      (tx_ready[0 +: PORTS_PER_PARTITION])
+    .clk                (clk),
+    .rst_n              (port_rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[0 +: PARTITION_SCAN_CHAINS]),
+    .scan_out           (scan_out[0 +: PARTITION_SCAN_CHAINS]),
+    .enq_valid          (enq_valid[0]),
+    .enq_data           (enq_data[0 +: WORD_WIDTH]),
+    .enq_ready          (enq_ready[0]),
+    .cfg_valid          (cfg_valid[0]),
+    .cfg_write          (cfg_write),
+    .cfg_address        (cfg_address),
+    .cfg_write_data     (cfg_write_data),
+    .cfg_read_valid     (cfg_read_valid[0]),
+    .cfg_read_data      (cfg_read_data[0 +: 32]),
+    .fill_unicast       (fill_unicast[0 +: 36]),
+    .fill_multicast     (fill_multicast[0 +: 36]),
+    .fill_free          (fill_free[0 +: 9]),
+    .admission_valid    (admission_valid[0]),
+    .admission_multicast(admission_multicast[0]),
+    .admission_port     (admission_port[0 +: 2]),
+    .tx_valid           (tx_valid[0 +: PORTS_PER_PARTITION]),
+    .tx_data            (tx_data[0 +: WORD_WIDTH*PORTS_PER_PARTITION]),
+    .tx_ready           (tx_ready[0 +: PORTS_PER_PARTITION])
   );
 
   etm_partition u_part1 (
-    .clk           (clk),
-    .rst_n         (port_rst_n),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in[PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
-    .scan_out      (scan_out[PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
-    .enq_valid     (enq_valid[1]),
-    .enq_data      (enq_data[WORD_WIDTH +: WORD_WIDTH]),
-    .enq_ready     (enq_ready[1]),
-    .cfg_valid     (cfg_valid[1]),
-    .cfg_write     (cfg_write),
-    .cfg_address   (cfg_address),
-    .cfg_write_data(cfg_write_data),
-    .cfg_read_valid(cfg_read_valid[1]),
-    .cfg_read_data (cfg_read_data[32 +: 32]),
-    .fill_occupancy(fill_occupancy[36 +: 36]),
-    .fill_free     (fill_free[9 +: 9]),
-    .tx_valid      (tx_valid[PORTS_PER_PARTITION +: PORTS_PER_PARTITION]),
-    .tx_data       (tx_data[WORD_WIDTH*PORTS_PER_PARTITION +: WORD_WIDTH*PORTS_PER_PARTITION]),
-    .tx_ready      (tx_ready[PORTS_PER_PARTITION +: PORTS_PER_PARTITION])
+    .clk                (clk),
+    .rst_n              (port_rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out           (scan_out[PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .enq_valid          (enq_valid[1]),
+    .enq_data           (enq_data[WORD_WIDTH +: WORD_WIDTH]),
+    .enq_ready          (enq_ready[1]),
+    .cfg_valid          (cfg_valid[1]),
+    .cfg_write          (cfg_write),
+    .cfg_address        (cfg_address),
+    .cfg_write_data     (cfg_write_data),
+    .cfg_read_valid     (cfg_read_valid[1]),
+    .cfg_read_data      (cfg_read_data[32 +: 32]),
+    .fill_unicast       (fill_unicast[36 +: 36]),
+    .fill_multicast     (fill_multicast[36 +: 36]),
+    .fill_free          (fill_free[9 +: 9]),
+    .admission_valid    (admission_valid[1]),
+    .admission_multicast(admission_multicast[1]),
+    .admission_port     (admission_port[2 +: 2]),
+    .tx_valid           (tx_valid[PORTS_PER_PARTITION +: PORTS_PER_PARTITION]),
+    .tx_data            (tx_data[WORD_WIDTH*PORTS_PER_PARTITION +: WORD_WIDTH*PORTS_PER_PARTITION]),
+    .tx_ready           (tx_ready[PORTS_PER_PARTITION +: PORTS_PER_PARTITION])
   );
 
   etm_partition u_part2 (
-    .clk           (clk),
-    .rst_n         (port_rst_n),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
-    .scan_out      (scan_out[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
-    .enq_valid     (enq_valid[2]),
-    .enq_data      (enq_data[2*WORD_WIDTH +: WORD_WIDTH]),
-    .enq_ready     (enq_ready[2]),
-    .cfg_valid     (cfg_valid[2]),
-    .cfg_write     (cfg_write),
-    .cfg_address   (cfg_address),
-    .cfg_write_data(cfg_write_data),
-    .cfg_read_valid(cfg_read_valid[2]),
-    .cfg_read_data (cfg_read_data[64 +: 32]),
-    .fill_occupancy(fill_occupancy[72 +: 36]),
-    .fill_free     (fill_free[18 +: 9]),
-    .tx_valid      (tx_valid[2*PORTS_PER_PARTITION +: PORTS_PER_PARTITION]),
-    .tx_data       (tx_data[2*WORD_WIDTH*PORTS_PER_PARTITION +: WORD_WIDTH*PORTS_PER_PARTITION]),
-    .tx_ready      (tx_ready[2*PORTS_PER_PARTITION +: PORTS_PER_PARTITION])
+    .clk                (clk),
+    .rst_n              (port_rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out           (scan_out[2*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .enq_valid          (enq_valid[2]),
+    .enq_data           (enq_data[2*WORD_WIDTH +: WORD_WIDTH]),
+    .enq_ready          (enq_ready[2]),
+    .cfg_valid          (cfg_valid[2]),
+    .cfg_write          (cfg_write),
+    .cfg_address        (cfg_address),
+    .cfg_write_data     (cfg_write_data),
+    .cfg_read_valid     (cfg_read_valid[2]),
+    .cfg_read_data      (cfg_read_data[64 +: 32]),
+    .fill_unicast       (fill_unicast[72 +: 36]),
+    .fill_multicast     (fill_multicast[72 +: 36]),
+    .fill_free          (fill_free[18 +: 9]),
+    .admission_valid    (admission_valid[2]),
+    .admission_multicast(admission_multicast[2]),
+    .admission_port     (admission_port[4 +: 2]),
+    .tx_valid           (tx_valid[2*PORTS_PER_PARTITION +: PORTS_PER_PARTITION]),
+    .tx_data            (tx_data[2*WORD_WIDTH*PORTS_PER_PARTITION +: WORD_WIDTH*PORTS_PER_PARTITION]),
+    .tx_ready           (tx_ready[2*PORTS_PER_PARTITION +: PORTS_PER_PARTITION])
   );
 
   etm_partition u_part3 (
-    .clk           (clk),
-    .rst_n         (port_rst_n),
-    .scan_en       (scan_en),
-    .test_mode     (test_mode),
-    .scan_in       (scan_in[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
-    .scan_out      (scan_out[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
-    .enq_valid     (enq_valid[3]),
-    .enq_data      (enq_data[3*WORD_WIDTH +: WORD_WIDTH]),
-    .enq_ready     (enq_ready[3]),
-    .cfg_valid     (cfg_valid[3]),
-    .cfg_write     (cfg_write),
-    .cfg_address   (cfg_address),
-    .cfg_write_data(cfg_write_data),
-    .cfg_read_valid(cfg_read_valid[3]),
-    .cfg_read_data (cfg_read_data[96 +: 32]),
-    .fill_occupancy(fill_occupancy[108 +: 36]),
-    .fill_free     (fill_free[27 +: 9]),
-    .tx_valid      (tx_valid[3*PORTS_PER_PARTITION +: PORTS_PER_PARTITION]),
-    .tx_data       (tx_data[3*WORD_WIDTH*PORTS_PER_PARTITION +: WORD_WIDTH*PORTS_PER_PARTITION]),
-    .tx_ready      (tx_ready[3*PORTS_PER_PARTITION +: PORTS_PER_PARTITION])
+    .clk                (clk),
+    .rst_n              (port_rst_n),
+    .scan_en            (scan_en),
+    .test_mode          (test_mode),
+    .scan_in            (scan_in[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .scan_out           (scan_out[3*PARTITION_SCAN_CHAINS +: PARTITION_SCAN_CHAINS]),
+    .enq_valid          (enq_valid[3]),
+    .enq_data           (enq_data[3*WORD_WIDTH +: WORD_WIDTH]),
+    .enq_ready          (enq_ready[3]),
+    .cfg_valid          (cfg_valid[3]),
+    .cfg_write          (cfg_write),
+    .cfg_address        (cfg_address),
+    .cfg_write_data     (cfg_write_data),
+    .cfg_read_valid     (cfg_read_valid[3]),
+    .cfg_read_data      (cfg_read_data[96 +: 32]),
+    .fill_unicast       (fill_unicast[108 +: 36]),
+    .fill_multicast     (fill_multicast[108 +: 36]),
+    .fill_free          (fill_free[27 +: 9]),
+    .admission_valid    (admission_valid[3]),
+    .admission_multicast(admission_multicast[3]),
+    .admission_port     (admission_port[6 +: 2]),
+    .tx_valid           (tx_valid[3*PORTS_PER_PARTITION +: PORTS_PER_PARTITION]),
+    .tx_data            (tx_data[3*WORD_WIDTH*PORTS_PER_PARTITION +: WORD_WIDTH*PORTS_PER_PARTITION]),
+    .tx_ready           (tx_ready[3*PORTS_PER_PARTITION +: PORTS_PER_PARTITION])
   );
 
   // TOP SCAN CHAINS

@@ -38,7 +38,7 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["enq_ready", "cfg_read_valid", "cfg_read_data", "fill_*"]
+name = ["enq_ready", "cfg_read_valid", "cfg_read_data", "fill_*", "admission_*"]
 modes = ["func"]
 output_ns = [0.0, 0.17]
 

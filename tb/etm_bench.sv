@@ -82,6 +82,8 @@ package etm_bench_pkg;
     longint reads_pushed = 0;
     longint reads_done = 0;
     logic [31:0] read_results [longint];
+    longint read_issue_edges [longint];
+    longint read_response_edges [longint];
     longint reads_accepted = 0;
     longint read_latency_low = 1000000;
     longint read_latency_high = 0;
@@ -126,6 +128,27 @@ package etm_bench_pkg;
     int credit_log_count [$];
     longint response_log_edge [$];
 
+    // credits held by the fabric
+    // A port is clean while every unicast descriptor sent to it since the core reset spent a
+    // credit. Only then is the block's count of outstanding credits known from the pins.
+    longint credits_held [PORTS];
+    longint credits_received [PORTS];
+    longint credit_floor [PORTS];       // outstanding credits, from admissions seen in the model
+    longint events_seen [PORTS];
+    bit credit_clean [PORTS];
+    bit floor_valid [PORTS];
+    bit spend_auto [PORTS];             // the fabric spends each credit as it arrives
+    int spend_class [PORTS];            // class of those descriptors, or -1 for any known one
+    bit loose_credit_check [PORTS];     // check a port of a partition that is not predicted
+    longint credit_checks = 0;
+    int edge_credit_port = -1;
+    int edge_credit_count = 0;
+
+    // group tables and multicast counters
+    bit table_access_early = 0;         // table accesses may meet the head initialisation
+    longint mark_low = 0;
+    bit mark_written = 0;
+
     // flow control
     bit xoff_sampled = 0;
     longint xoff_stable_since = 0;
@@ -158,7 +181,21 @@ package etm_bench_pkg;
       return word[63:62] == KIND_UNICAST && any_exact && !models[word_port(word) / PORTS_PER_PARTITION].exact;
     endfunction
 
+    // The head tables are written for TABLE_INIT_CYCLES after the logic leaves reset, and a table
+    // access waits for that, with every configuration word behind it.
+    function longint table_ready_edge();
+      if (reset_release_edge < reset_sample_edge) return 64'h7FFF_FFFF_FFFF_FFFF;
+      return reset_release_edge + 2 + TABLE_INIT_CYCLES + 4;
+    endfunction
+
+    static function bit table_word(logic [63:0] word);
+      int address;
+      address = int'(word[61:46]);
+      return word[63] && (table_model::is_head_address(address) || table_model::is_chain_address(address));
+    endfunction
+
     function bit fabric_gated(logic [63:0] word, longint e);
+      if (table_word(word) && !table_access_early && e + 1 < table_ready_edge()) return 1;
       if (word[63] && !config_burst && config_busy(e)) return 1;
       if (word[63:62] == KIND_MULTICAST && honor_xoff && xoff_sampled) return 1;
       if (loose_unicast(word) && e < last_loose_unicast_edge + 2) return 1;
@@ -181,6 +218,7 @@ package etm_bench_pkg;
         for (int p = 0; p < PARTITIONS; p++) begin
           models[p].step(e, pin_tx_valid[4 * p +: 4], pin_tx_data[256 * p +: 256], pin_tx_ready[4 * p +: 4]);
         end
+        track_credits(e);
         update_read_ranges();
         check_xoff_timing(e);
       end
@@ -313,9 +351,10 @@ package etm_bench_pkg;
     function void accept_multicast(logic [63:0] word, longint e);
       int group;
       int targets[$];
+      walk_outcome_t outcome;
       group = word_group(word);
-      tables.walk(group, targets);
-      board.add_multicast(word, targets, e);
+      outcome = tables.walk(group, targets);
+      board.add_multicast(word, targets, outcome, e);
       foreach (targets[i]) begin
         if (targets[i] / CLASSES == debug_port) begin
           note($sformatf("multicast serial %0d group %0d copy to class %0d", word_serial(word), group, targets[i] % CLASSES));
@@ -324,8 +363,10 @@ package etm_bench_pkg;
       if (e < head_settle_edge[group]) begin
         int previous[$];
         int visited[$];
-        tables.walk_entry(previous_head[group], previous, visited);
-        if (!same_targets(targets, previous)) board.make_ambiguous(word_serial(word), previous, 0);
+        walk_outcome_t previous_outcome;
+        previous_outcome = tables.walk_entry(previous_head[group], previous, visited);
+        if (!same_targets(targets, previous)) board.make_ambiguous(word_serial(word), previous, previous_outcome, 0);
+        else board.set_second_outcome(word_serial(word), previous_outcome);
       end
       foreach (targets[i]) begin
         int p;
@@ -362,15 +403,20 @@ package etm_bench_pkg;
         int p;
         int x;
         int quanta[CLASSES];
+        bit share_write;
         p = port_index / PORTS_PER_PARTITION;
         x = port_index % PORTS_PER_PARTITION;
-        if (models[p].exact && !models[p].port_quiet(x, e) && reset_release_edge > reset_sample_edge) begin
+        // A share may change while the port holds descriptors, since only admission reads it.
+        // A word transferred up to the second edge of a reset is lost with everything else.
+        share_write = register_model::is_partition_address(address) && ((address & 'hFF) < 'h04 || ((address & 'hFF) >= 'h08 && (address & 'hFF) < 'h0C));
+        if (models[p].exact && reset_release_edge > reset_sample_edge && e > reset_sample_edge + 2 &&
+            (share_write ? models[p].arrival_pending(x) : !models[p].port_quiet(x, e))) begin
           fail($sformatf("bench: partition register of port %0d written while the port is busy", port_index));
         end
         for (int c = 0; c < CLASSES; c++) begin
           quanta[c] = int'(registers.quantum[p][x * CLASSES + c]);
         end
-        models[p].configure_port(x, int'(registers.share[p][x]), registers.strict_mask[p][x], quanta);
+        models[p].configure_port(x, int'(registers.unicast_share[p][x]), registers.strict_mask[p][x], quanta);
         port_settle_edge[port_index] = e + CONFIG_WRITE_GAP;
       end
     endfunction
@@ -382,6 +428,8 @@ package etm_bench_pkg;
       int old_targets[$];
       int new_targets[$];
       int visited[$];
+      walk_outcome_t old_outcome;
+      walk_outcome_t new_outcome;
       if (!table_model::is_head_address(address) || address % 2 == 0) begin
         tables.write(address, data);
         return;
@@ -390,18 +438,25 @@ package etm_bench_pkg;
       old_head = tables.heads[group];
       old_written = tables.head_written[group];
       tables.write(address, data);
+      mark_low = board.multicast_accepted;
+      mark_written = 1;
       if (!old_written || old_head == tables.heads[group]) return;
-      tables.walk_entry(old_head, old_targets, visited);
-      tables.walk_entry(tables.heads[group], new_targets, visited);
       previous_head[group] = old_head;
       head_settle_edge[group] = e + CONFIG_WRITE_GAP;
-      if (same_targets(old_targets, new_targets)) return;
+      // only walks that may still read the head can follow either chain
+      if (!(group inside {unwalked_groups})) return;
+      old_outcome = tables.walk_entry(old_head, old_targets, visited);
+      new_outcome = tables.walk_entry(tables.heads[group], new_targets, visited);
       foreach (unwalked_serials[i]) begin
         if (unwalked_groups[i] == group) begin
-          if (board.records[unwalked_serials[i]].ambiguous) begin
-            fail($sformatf("bench: group %0d head rewritten twice around one walk", group));
+          if (!same_targets(old_targets, new_targets)) begin
+            if (board.records[unwalked_serials[i]].ambiguous) begin
+              fail($sformatf("bench: group %0d head rewritten twice around one walk", group));
+            end
+            board.make_ambiguous(unwalked_serials[i], new_targets, new_outcome, 1);
+          end else begin
+            board.set_second_outcome(unwalked_serials[i], new_outcome);
           end
-          board.make_ambiguous(unwalked_serials[i], new_targets, 1);
         end
       end
     endfunction
@@ -427,6 +482,21 @@ package etm_bench_pkg;
         expectation.kind = registers.decode_read(address, expectation.value, partition, register_item);
         expectation.partition = partition;
         expectation.item = register_item;
+        case (expectation.kind)
+          READ_ACCEPTED: expectation.low = board.multicast_accepted;
+          READ_MARK: expectation.low = mark_written ? mark_low : 0;
+          READ_EMPTY_GROUP_DROPS, READ_WALK_LIMIT_ERRORS: begin
+            longint high;
+            board.outcome_bounds(expectation.kind == READ_EMPTY_GROUP_DROPS ? WALK_EMPTY_GROUP : WALK_OVER_LIMIT, walks_low,
+                                 expectation.low, high);
+          end
+          default: begin
+          end
+        endcase
+        if (expectation.kind == READ_MARK && !mark_written) begin
+          expectation.kind = READ_FIXED;
+          expectation.value = '0;
+        end
         if (expectation.kind >= READ_DROPS) begin
           expectation.known = models[partition].exact;
           expectation.low = dynamic_value(expectation);
@@ -444,6 +514,7 @@ package etm_bench_pkg;
       case (expectation.kind)
         READ_DROPS: return model.drops[expectation.item] % (64'd1 << 32);
         READ_OCCUPANCY: return model.occupancy[expectation.item];
+        READ_MULTICAST_OCCUPANCY: return 0;
         READ_FREE: return model.free_slots();
         default: return model.queue_count(expectation.item);
       endcase
@@ -540,6 +611,8 @@ package etm_bench_pkg;
       if (e - expectation.issue_edge > read_latency_high) read_latency_high = e - expectation.issue_edge;
       number = expectation.number;
       read_results[number] = value;
+      read_issue_edges[number] = expectation.issue_edge;
+      read_response_edges[number] = e;
       reads_done++;
       if (tag != expectation.tag) begin
         fail($sformatf("read of %04h answered with tag %0d, expected tag %0d", expectation.address, tag,
@@ -568,6 +641,29 @@ package etm_bench_pkg;
             fail($sformatf("replication_level read %0d, more than the walks outstanding", value));
           end
         end
+        READ_ACCEPTED: begin
+          if (longint'(value) < expectation.low || longint'(value) > board.multicast_accepted) begin
+            fail($sformatf("multicast_accepted read %0d, expected %0d to %0d", value, expectation.low,
+                           board.multicast_accepted));
+          end
+        end
+        READ_MARK: begin
+          if (longint'(value) < expectation.low || longint'(value) > board.multicast_accepted) begin
+            fail($sformatf("head_write_mark read %0d, expected %0d to %0d", value, expectation.low,
+                           board.multicast_accepted));
+          end
+        end
+        READ_EMPTY_GROUP_DROPS, READ_WALK_LIMIT_ERRORS: begin
+          longint low;
+          longint high;
+          board.outcome_bounds(expectation.kind == READ_EMPTY_GROUP_DROPS ? WALK_EMPTY_GROUP : WALK_OVER_LIMIT,
+                               board.multicast_accepted, low, high);
+          if (longint'(value) < expectation.low || longint'(value) > high) begin
+            fail($sformatf("%s read %0d, expected %0d to %0d",
+                           expectation.kind == READ_EMPTY_GROUP_DROPS ? "empty_group_drops" : "walk_limit_errors", value,
+                           expectation.low, high));
+          end
+        end
         default: begin
           if (expectation.known) begin
             if (longint'(value) < expectation.low || longint'(value) > expectation.high) begin
@@ -576,6 +672,7 @@ package etm_bench_pkg;
             end
           end else if ((expectation.kind == READ_FREE && value > STORE_SLOTS) ||
                        (expectation.kind == READ_OCCUPANCY && value > 511) ||
+                       (expectation.kind == READ_MULTICAST_OCCUPANCY && value > 511) ||
                        (expectation.kind == READ_QUEUE_COUNT && value > STORE_SLOTS)) begin
             fail($sformatf("read of %04h returned %0d, beyond the store", expectation.address, value));
           end
@@ -602,6 +699,17 @@ package etm_bench_pkg;
       credit_taken[port] += count;
       credit_words[port]++;
       last_credit_edge[port] = e;
+      credits_held[port] += count;
+      credits_received[port] += count;
+      edge_credit_port = port;
+      edge_credit_count = count;
+      if (spend_auto[port]) begin
+        for (int i = 0; i < count; i++) begin
+          int class_id;
+          class_id = spend_class[port] >= 0 ? spend_class[port] : known_class(port, 0);
+          void'(send_credited(port, class_id));
+        end
+      end
       if (credit_active && credit_taken[port] * 256 > credit_allowed[port]) begin
         fail($sformatf("port %0d has %0d credits, more than its rate allows from the ticks so far (%0d / 256)", port,
                        credit_taken[port], credit_allowed[port]));
@@ -624,6 +732,54 @@ package etm_bench_pkg;
           rate_upper[x] = longint'(registers.credit_rate[x]);
           burst_upper[x] = int'(registers.credit_burst[x]);
         end
+      end
+    endfunction
+
+    // A credit may never lift the fabric's credits and the port's queued unicast above its fill
+    // threshold. Admissions are taken at the model's admission edge, ahead of the block, so the
+    // floor never exceeds the block's own count.
+    function void track_credits(longint e);
+      for (int x = 0; x < PORTS; x++) begin
+        partition_model model;
+        model = models[x / PORTS_PER_PARTITION];
+        if (!model.exact) begin
+          floor_valid[x] = 0;
+          events_seen[x] = model.admission_events[x % PORTS_PER_PARTITION];
+        end else begin
+          while (events_seen[x] < model.admission_events[x % PORTS_PER_PARTITION]) begin
+            events_seen[x]++;
+            if (credit_floor[x] > 0) credit_floor[x]--;
+          end
+        end
+      end
+      if (edge_credit_port >= 0) begin
+        int x;
+        longint queued;
+        longint sum;
+        bit judged;
+        x = edge_credit_port;
+        credit_floor[x] += edge_credit_count;
+        judged = 0;
+        if (credit_clean[x] && e >= credit_settle_edge[x]) begin
+          if (floor_valid[x]) begin
+            queued = models[x / PORTS_PER_PARTITION].occupancy[x % PORTS_PER_PARTITION];
+            sum = credit_floor[x] + queued;
+            judged = 1;
+          end else if (loose_credit_check[x]) begin
+            queued = credits_received[x] - credits_held[x] - board.delivered_unicast[x] - TX_CREDITS;
+            if (queued < 0) queued = 0;
+            sum = credits_held[x] + queued;
+            judged = 1;
+          end
+        end
+        if (judged) begin
+          credit_checks++;
+          if (sum > longint'(registers.fill_threshold[x])) begin
+            fail($sformatf("port %0d: credit of %0d leaves %0d credits outstanding and %0d unicast queued, above its fill threshold %0d",
+                           x, edge_credit_count, sum - queued, queued, registers.fill_threshold[x]));
+          end
+        end
+        edge_credit_port = -1;
       end
     endfunction
 
@@ -704,7 +860,19 @@ package etm_bench_pkg;
         models[p].reset_state();
       end
       registers.reset();
-      tables.staging_known = 0;
+      tables.core_reset();
+      mark_low = 0;
+      mark_written = 0;
+      // the fabric discards every credit, and words it still holds were sent on credits now gone
+      for (int x = 0; x < PORTS; x++) begin
+        credits_held[x] = 0;
+        credits_received[x] = 0;
+        credit_floor[x] = 0;
+        events_seen[x] = 0;
+        credit_clean[x] = !fabric_has_unicast_for(x);
+        floor_valid[x] = models[x / PORTS_PER_PARTITION].exact;
+      end
+      edge_credit_port = -1;
       reads_done += pending_reads.size();
       pending_reads.delete();
       unwalked_serials.delete();
@@ -793,9 +961,24 @@ package etm_bench_pkg;
       return random_range(4096, 16383);
     endfunction
 
+    // A descriptor spends one of the fabric's credits for its port when it holds one.
+    function void spend_credit(int port);
+      if (credits_held[port] > 0) credits_held[port]--;
+      else credit_clean[port] = 0;
+    endfunction
+
+    function int send_credited(int port, int class_id);
+      int serial;
+      serial = new_serial();
+      spend_credit(port);
+      push_word(descriptor_word(KIND_UNICAST, port, class_id, random_range(0, GROUPS - 1), random_length(), serial), 0);
+      return serial;
+    endfunction
+
     function int send_unicast(int port, int class_id, int length, int idle = 0);
       int serial;
       serial = new_serial();
+      spend_credit(port);
       push_word(descriptor_word(KIND_UNICAST, port, class_id, random_range(0, GROUPS - 1), length, serial), take_idle(idle));
       return serial;
     endfunction
@@ -1111,12 +1294,14 @@ package etm_bench_pkg;
 
     // Reads every register and compares with the bench's copy.
     task read_all_registers();
-      for (int address = 0; address < 'h34; address++) begin
-        void'(config_read(address));
+      for (int address = 0; address < 'h50; address++) begin
+        if (address < 'h38 || address >= 'h40) void'(config_read(address));
       end
       for (int p = 0; p < PARTITIONS; p++) begin
         for (int r = 0; r < 'h80; r++) begin
-          if (r < 'h08 || (r >= 'h20 && r < 'h49) || r >= 'h60) void'(config_read(partition_address(p, r)));
+          if (r < 'h0C || (r >= 'h20 && r < 'h49) || (r >= 'h50 && r < 'h54) || r >= 'h60) begin
+            void'(config_read(partition_address(p, r)));
+          end
         end
       end
       wait_reads_done();
@@ -1141,6 +1326,7 @@ package etm_bench_pkg;
         end
         void'(config_read_expect(partition_address(p, 'h40 + x % PORTS_PER_PARTITION), 32'(board.dropped[x])));
         void'(config_read_expect(partition_address(p, 'h44 + x % PORTS_PER_PARTITION), 32'd0));
+        void'(config_read_expect(partition_address(p, 'h50 + x % PORTS_PER_PARTITION), 32'd0));
       end
       for (int p = 0; p < PARTITIONS; p++) begin
         void'(config_read_expect(partition_address(p, 'h48), 32'(STORE_SLOTS)));
@@ -1150,6 +1336,10 @@ package etm_bench_pkg;
       end
       void'(config_read_expect('h0032, 32'(board.multicast_accepted)));
       void'(config_read_expect('h0033, 32'd0));
+      void'(config_read_expect('h0034, 32'(board.multicast_accepted)));
+      void'(config_read('h0035));
+      void'(config_read('h0036));
+      void'(config_read('h0037));
       end_config_burst(1);
       wait_cycles(8);
       if (registers.xoff_queue_threshold > 0 && registers.xoff_free_threshold <= STORE_SLOTS && pin_mfc_xoff !== 1'b0) begin
@@ -1171,6 +1361,7 @@ package etm_bench_pkg;
       $display("summary: %0d reads answered in %0d to %0d cycles, %0d credit words", reads_done, read_latency_low,
                read_latency_high, credits);
       $display("mfc_xoff checked against the stores at %0d edges, high at %0d", xoff_checked, xoff_checked_high);
+      $display("credit words checked against the fill threshold: %0d", credit_checks);
       if (failures == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -1485,13 +1676,112 @@ package etm_bench_pkg;
     endtask
 
     // MULTICAST
+    // Software rewrites a group's head, reads head_write_mark and reuses the old chain entries
+    // once walks_completed has reached it. That is done once with no walk in progress, and once
+    // while a walk of the group waits for room at its stopped port. A walk that read a reused
+    // entry would send copies that fit neither chain.
+    task case_head_change();
+      longint accepted;
+      longint mark_number;
+      longint walks_number;
+      logic [31:0] mark;
+      logic [31:0] walks;
+      int old_entries[$];
+      int guard;
+      begin_case("head_change");
+
+      // no walk in progress
+      begin_config_burst();
+      build_group(66, '{176, 177}, '{target_of(6, 0), target_of(6, 1), target_of(6, 2), target_of(7, 0), -1, -1});
+      write_chain(178, chain_value(target_of(7, 4), target_of(6, 5), -1, 0, 1));
+      end_config_burst(0);
+      for (int i = 0; i < 5; i++) void'(send_multicast(66, random_length()));
+      wait_fabric_idle();
+      wait_walks_complete();
+      accepted = board.multicast_accepted;
+      begin_config_burst();
+      write_head(66, head_value(1, 178));
+      mark_number = config_read_expect('h0035, 32'(accepted));
+      walks_number = config_read('h0032);
+      end_config_burst(0);
+      if ($signed(read_results[walks_number] - read_results[mark_number]) < 0) begin
+        fail($sformatf("no walk in progress, yet walks_completed %0d is behind head_write_mark %0d",
+                       read_results[walks_number], read_results[mark_number]));
+      end
+      begin_config_burst();
+      write_chain(176, chain_value(target_of(8, 3), -1, -1, 177, 0));
+      write_chain(177, chain_value(target_of(9, 3), target_of(8, 6), -1, 0, 1));
+      write_head(68, head_value(1, 176));
+      end_config_burst(0);
+      for (int i = 0; i < 6; i++) void'(send_multicast(i % 2 == 0 ? 66 : 68, random_length()));
+      wait_fabric_idle();
+
+      // a walk of the group waits for room at port 4, with two more descriptors queued behind it
+      begin_config_burst();
+      old_entries.delete();
+      for (int i = 0; i < 12; i++) old_entries.push_back(180 + i);
+      begin
+        int targets[$];
+        for (int i = 0; i < 36; i++) targets.push_back(target_of(4, i % 3));
+        build_group(69, old_entries, targets);
+      end
+      write_chain(192, chain_value(target_of(5, 0), target_of(5, 1), target_of(5, 2), 0, 1));
+      end_config_burst(0);
+      ready_mode[4] = READY_NEVER;
+      for (int i = 0; i < 3; i++) void'(send_multicast(69, random_length()));
+      wait_fabric_idle();
+      wait_cycles(60);
+      accepted = board.multicast_accepted;
+      begin_config_burst();
+      walks_number = config_read('h0032);
+      write_head(69, head_value(1, 192));
+      mark_number = config_read_expect('h0035, 32'(accepted));
+      end_config_burst(0);
+      mark = read_results[mark_number];
+      if ($signed(read_results[walks_number] - mark) >= 0) begin
+        fail($sformatf("walks_completed %0d already reached head_write_mark %0d while a walk waits for port 4",
+                       read_results[walks_number], mark));
+      end
+      wait_cycles(CONFIG_WRITE_GAP);
+      for (int i = 0; i < 2; i++) void'(send_multicast(69, random_length()));
+      wait_fabric_idle();
+      wait_cycles(40);
+      read_register('h0032, walks);
+      if ($signed(walks - mark) >= 0) begin
+        fail($sformatf("walks_completed %0d reached head_write_mark %0d while port 4 is still stopped", walks, mark));
+      end
+      ready_mode[4] = READY_ALWAYS;
+      guard = 0;
+      do begin
+        read_register('h0032, walks);
+        guard++;
+        if (guard > 500) begin
+          fail($sformatf("walks_completed stuck at %0d below head_write_mark %0d", walks, mark));
+          break;
+        end
+      end while ($signed(walks - mark) < 0);
+
+      // the old entries go to another group at once, and the mark stays until the next head write
+      begin_config_burst();
+      foreach (old_entries[i]) begin
+        write_chain(old_entries[i], chain_value(target_of(10, i % 8), target_of(11, 7 - i % 8), -1,
+                                                i + 1 < old_entries.size() ? old_entries[i + 1] : 0,
+                                                i + 1 == old_entries.size()));
+      end
+      void'(config_read_expect('h0035, mark));
+      write_head(72, head_value(1, old_entries[0]));
+      end_config_burst(0);
+      for (int i = 0; i < 6; i++) void'(send_multicast(i % 2 == 0 ? 69 : 72, random_length()));
+      wait_fabric_idle();
+      wait_walks_complete();
+      end_case();
+    endtask
+
     task test_multicast();
       int entries[$];
       int targets[$];
-      logic [31:0] walks_before;
-      logic [31:0] level;
-      longint walks_number;
-      longint level_number;
+      logic [31:0] mark;
+      longint mark_number;
 
       for (int p = 0; p < PARTITIONS; p++) models[p].exact = 0;
       expect_fabric_ready = 0;
@@ -1568,6 +1858,7 @@ package etm_bench_pkg;
       // long chain, invalid head, repeated target, loops cut at 256 entries
       for (int i = 0; i < 5; i++) void'(send_multicast(20, random_length()));
       for (int i = 0; i < 3; i++) void'(send_multicast(40, random_length()));
+      for (int i = 0; i < 520; i++) void'(send_multicast(40, 64));
       for (int i = 0; i < 4; i++) void'(send_multicast(42, random_length()));
       void'(send_multicast(50, random_length()));
       void'(send_multicast(51, random_length()));
@@ -1581,15 +1872,13 @@ package etm_bench_pkg;
         if (i % 3 == 0) void'(send_random_unicast(16'hFFFF));
       end
       write_head(60, head_value(1, 120));
-      level_number = config_read('h0033);
-      walks_number = config_read('h0032);
+      mark_number = config_read('h0035);
       for (int i = 0; i < 60; i++) begin
         void'(send_multicast(60, random_length(), 1));
         if (i % 3 == 0) void'(send_random_unicast(16'hFFFF));
       end
       wait_reads_done();
-      level = read_results[level_number];
-      walks_before = read_results[walks_number];
+      mark = read_results[mark_number];
       begin
         logic [31:0] walks;
         int guard;
@@ -1598,10 +1887,10 @@ package etm_bench_pkg;
           read_register('h0032, walks);
           guard++;
           if (guard > 500) begin
-            fail("walks_completed never grew by the replication level read after the head change");
+            fail("walks_completed never reached head_write_mark after the head change");
             finish_run();
           end
-        end while (walks < walks_before + level);
+        end while ($signed(walks - mark) < 0);
       end
       // old chain entries reused for another group once the walks before the change are done
       write_chain(110, chain_value(target_of(15, 7), target_of(12, 6), -1, 111, 0));
@@ -1611,6 +1900,7 @@ package etm_bench_pkg;
         void'(send_multicast(i % 2 == 0 ? 60 : 62, random_length(), 2));
       end
       wait_fabric_idle();
+      case_head_change();
       drain_and_check();
     endtask
 
@@ -1641,20 +1931,25 @@ package etm_bench_pkg;
       start_background();
 
       // top registers in mid-traffic
-      for (int address = 0; address < 'h34; address++) begin
-        config_write(address, 32'(next_random()));
-        void'(config_read(address));
+      for (int address = 0; address < 'h50; address++) begin
+        if (address < 'h38 || address >= 'h40) begin
+          config_write(address, 32'(next_random()));
+          void'(config_read(address));
+        end
       end
+      // a multicast threshold below a chain entry's copies to one port stops the walker for good
       config_write('h30, 32'd40);
       config_write('h31, 32'd32);
+      for (int x = 0; x < PORTS; x++) config_write('h40 + x, 32'd22);
       void'(config_read('h30));
       void'(config_read('h31));
+      void'(config_read('h4C));
       wait_reads_done();
 
       // addresses that hold nothing read as zero and keep no write
-      unmapped = '{'h0034, 'h003F, 'h0040, 'h0080, 'h00FF, 'h0100, 'h0400, 'h07FF, 'h1200, 'h1800, 'h1FFF, 'h2008,
-                   'h201F, 'h2049, 'h205F, 'h2080, 'h20FF, 'h2150, 'h22A0, 'h23FF, 'h2400, 'h3000, 'h4000, 'h4010,
-                   'h4800, 'h5000, 'h6000, 'h6030, 'h8000, 'h8031, 'hA010, 'hC800, 'hFFFF};
+      unmapped = '{'h0038, 'h003F, 'h0050, 'h0080, 'h00FF, 'h0100, 'h0400, 'h07FF, 'h1200, 'h1800, 'h1FFF, 'h200C,
+                   'h201F, 'h2049, 'h2054, 'h205F, 'h2080, 'h20FF, 'h214F, 'h22A0, 'h23FF, 'h2400, 'h3000, 'h4000,
+                   'h4010, 'h4800, 'h5000, 'h6000, 'h6030, 'h8000, 'h8031, 'hA010, 'hC800, 'hFFFF};
       foreach (unmapped[i]) begin
         config_write(unmapped[i], 32'(next_random()));
         void'(config_read(unmapped[i]));
@@ -1665,7 +1960,8 @@ package etm_bench_pkg;
       for (int p = 0; p < PARTITIONS; p++) begin
         quiet_partition(p);
         for (int r = 0; r < 'h100; r++) begin
-          if (r < 'h09 || r == 'h1F || (r >= 'h20 && r < 'h4A) || r == 'h5F || (r >= 'h60 && r < 'h81) || r == 'hFF) begin
+          if (r < 'h0D || r == 'h1F || (r >= 'h20 && r < 'h4A) || (r >= 'h50 && r < 'h55) || r == 'h5F ||
+              (r >= 'h60 && r < 'h81) || r == 'hFF) begin
             config_write(partition_address(p, r), 32'(next_random()));
             void'(config_read(partition_address(p, r)));
           end
@@ -1676,7 +1972,7 @@ package etm_bench_pkg;
           configure_port(p * PORTS_PER_PARTITION + x, random_range(16, 128), 8'(next_random()), quanta);
         end
         for (int r = 0; r < 'h40; r++) begin
-          if (r < 'h08 || r >= 'h20) void'(config_read(partition_address(p, r)));
+          if (r < 'h0C || r >= 'h20) void'(config_read(partition_address(p, r)));
         end
         wait_config_settled();
         for (int x = 0; x < PORTS_PER_PARTITION; x++) background_ports[p * PORTS_PER_PARTITION + x] = 1'b1;
@@ -1730,7 +2026,7 @@ package etm_bench_pkg;
       for (int i = 0; i < 64; i++) begin
         int address;
         case (i % 4)
-          0: address = random_range(0, 'h33);
+          0: address = random_range(0, 'h4F);
           1: address = partition_address(random_range(0, 3), random_range(0, 'h7F));
           2: address = 'h1000 + random_range(0, 'h1FF);
           default: address = random_range(0, 'hFFFF);
@@ -1770,7 +2066,9 @@ package etm_bench_pkg;
       for (int x = 0; x < PORTS; x++) begin
         config_write(x, 32'd37);
         config_write('h10 + x, 32'd8);
-        config_write('h20 + x, 32'd48);
+        config_write('h20 + x, 32'd40);
+        config_write('h40 + x, 32'd22);
+        config_write(partition_address(x / PORTS_PER_PARTITION, 'h08 + x % PORTS_PER_PARTITION), 32'd22);
       end
       config_write('h30, 32'd48);
       config_write('h31, 32'd32);
@@ -1795,6 +2093,117 @@ package etm_bench_pkg;
       end
     endtask
 
+    // Core reset between steps. The fabric discards its credits, every setting returns to its
+    // reset value, and every port holds a credit before the partitions are primed, so that no
+    // port has seen a descriptor without one.
+    task restart_core();
+      longint sample_edge;
+      longint release_edge;
+      wait_fabric_idle();
+      core_reset_assert(sample_edge);
+      wait_cycles(4);
+      core_reset_release(release_edge);
+      while (edge_count < release_edge + 4) @(negedge pins.clk);
+      wait_credits_held(16'hFFFF, 1, 400);
+      prime_partitions();
+    endtask
+
+    task wait_credits_held(logic [15:0] ports, int count, int limit);
+      int guard;
+      bit short;
+      guard = 0;
+      do begin
+        short = 0;
+        for (int x = 0; x < PORTS; x++) begin
+          if (ports[x] && credits_held[x] < count) short = 1;
+        end
+        if (short) @(negedge pins.clk);
+        guard++;
+        if (guard > limit) begin
+          fail($sformatf("the fabric holds fewer than %0d credits for one of the ports %h after %0d cycles", count, ports,
+                         limit));
+          return;
+        end
+      end while (short);
+    endtask
+
+    // Sends every credit that the fabric holds for the port, back to back.
+    function int spend_all(int port, int class_id);
+      int count;
+      count = int'(credits_held[port]);
+      for (int i = 0; i < count; i++) begin
+        void'(send_credited(port, class_id >= 0 ? class_id : known_class(port, 0)));
+      end
+      return count;
+    endfunction
+
+    // Credits outstanding at the block and unicast queued at the port, for a clean predicted port.
+    function longint credit_sum(int port);
+      return credit_floor[port] + longint'(models[port / PORTS_PER_PARTITION].occupancy[port % PORTS_PER_PARTITION]);
+    endfunction
+
+    // DIRECTED CASES
+    int case_failures_before = 0;
+    string case_name = "";
+
+    task begin_case(string name);
+      case_name = name;
+      case_failures_before = failures;
+      note($sformatf("case %s begins", name));
+    endtask
+
+    task end_case();
+      if (failures == case_failures_before) $display("CASE %s PASS", case_name);
+      else $display("CASE %s FAIL: %0d failures", case_name, failures - case_failures_before);
+    endtask
+
+    // The fabric keeps every credit for 10 us while the ports are idle, so each port's credits stop
+    // at its fill threshold. It then spends them back to back into port 0, which sends one
+    // descriptor in 20 cycles, and port 1, which sends none, and afterwards spends each credit as
+    // it arrives. No descriptor may be dropped.
+    task case_credit_hold();
+      int hold_cycles;
+      begin_case("credit_hold");
+      hold_cycles = int'(10000.0 / period_ns);
+      wait_cycles(hold_cycles);
+      for (int x = 0; x < PORTS; x++) begin
+        if (credits_held[x] != longint'(registers.fill_threshold[x])) begin
+          fail($sformatf("port %0d: the fabric holds %0d credits after 10 us, its fill threshold is %0d", x, credits_held[x],
+                         registers.fill_threshold[x]));
+        end
+      end
+      prime_partitions();
+      wait_cycles(200);
+      ready_mode[0] = READY_PULSE;
+      ready_period[0] = 20;
+      ready_mode[1] = READY_NEVER;
+      note($sformatf("the fabric spends %0d credits for port 0 and %0d for port 1", credits_held[0], credits_held[1]));
+      void'(spend_all(0, -1));
+      void'(spend_all(1, -1));
+      spend_auto[0] = 1;
+      spend_auto[1] = 1;
+      wait_fabric_idle();
+      wait_cycles(2000);
+      spend_auto[0] = 0;
+      spend_auto[1] = 0;
+      wait_fabric_idle();
+      wait_cycles(40);
+      if (credit_sum(1) != longint'(registers.fill_threshold[1])) begin
+        fail($sformatf("port 1 stopped: %0d credits outstanding and %0d unicast queued, expected its fill threshold %0d",
+                       credit_floor[1], models[0].occupancy[1], registers.fill_threshold[1]));
+      end
+      for (int x = 0; x < 2; x++) begin
+        if (!credit_clean[x]) fail($sformatf("bench: port %0d was sent a descriptor without a credit", x));
+        if (models[0].drops[x] != 0) fail($sformatf("port %0d dropped %0d credited descriptors", x, models[0].drops[x]));
+        void'(config_read_expect(partition_address(0, 'h40 + x), 32'd0));
+      end
+      ready_mode[0] = READY_ALWAYS;
+      ready_mode[1] = READY_ALWAYS;
+      wait_traffic_drained(4000);
+      wait_reads_done();
+      end_case();
+    endtask
+
     task test_credit();
       logic [15:0] filled_ports;
       logic [31:0] level;
@@ -1802,20 +2211,26 @@ package etm_bench_pkg;
       int quanta[CLASSES];
       int fill_serials[$];
 
-      prime_partitions();
+      case_credit_hold();
 
-      // rate: credits per port over a window
+      // rate: credits per port over a window, with fill thresholds that no port reaches in it
+      restart_core();
       begin_config_burst();
-      for (int x = 0; x < PORTS; x++) config_write(x, 32'(20 + 9 * x));
+      for (int x = 0; x < PORTS; x++) begin
+        config_write(x, 32'(20 + 9 * x));
+        config_write('h20 + x, 32'd511);
+      end
       end_config_burst(1);
       wait_cycles(60);
-      check_credit_window(2400, 16'hFFFF);
+      check_credit_window(1600, 16'hFFFF);
 
       // every bucket saturated: one credit word per cycle in port order, each of the port's burst
+      restart_core();
       begin_config_burst();
       for (int x = 0; x < PORTS; x++) begin
         config_write(x, 32'hFFFF);
         config_write('h10 + x, x < 15 ? 32'(x + 1) : 32'd255);
+        config_write('h20 + x, 32'd511);
       end
       end_config_burst(1);
       wait_cycles(60);
@@ -1852,19 +2267,21 @@ package etm_bench_pkg;
         end
       end
 
-      // fill threshold: a port holding descriptors at or above it gets no credit
+      // fill threshold: a port holding unicast at or above it gets no credit, and once it drains
+      // the first credit carries the whole burst
+      restart_core();
       filled_ports = 16'h1842;
       begin_config_burst();
       for (int x = 0; x < PORTS; x++) begin
         config_write(x, 32'd200);
         config_write('h10 + x, 32'd8);
-        if (filled_ports[x]) config_write('h20 + x, 32'd3);
+        config_write('h20 + x, filled_ports[x] ? 32'd12 : 32'd511);
       end
       end_config_burst(1);
       for (int x = 0; x < PORTS; x++) begin
         if (filled_ports[x]) begin
           ready_mode[x] = READY_NEVER;
-          for (int i = 0; i < 12; i++) void'(send_unicast(x, known_class(x, 0), random_length()));
+          for (int i = 0; i < 20; i++) void'(send_unicast(x, known_class(x, 0), random_length()));
         end
       end
       wait_fabric_idle();
@@ -1878,16 +2295,23 @@ package etm_bench_pkg;
         end
         if (!filled_ports[x] && credit_words[x] == words_before[x]) fail($sformatf("port %0d got no credit", x));
       end
+      // The gate opens at once when the threshold rises above the queued descriptors. A port that
+      // drains instead gets credits as its occupancy falls, each no larger than the room.
       for (int x = 0; x < PORTS; x++) words_before[x] = credit_words[x];
       credit_log_edge.delete();
       credit_log_port.delete();
       credit_log_count.delete();
       credit_log_enable = 1;
+      begin_config_burst();
+      for (int x = 0; x < PORTS; x++) begin
+        if (filled_ports[x]) config_write('h20 + x, 32'd511);
+      end
+      end_config_burst(1);
+      wait_cycles(40);
+      credit_log_enable = 0;
       for (int x = 0; x < PORTS; x++) begin
         if (filled_ports[x]) ready_mode[x] = READY_ALWAYS;
       end
-      wait_cycles(80);
-      credit_log_enable = 0;
       for (int x = 0; x < PORTS; x++) begin
         if (filled_ports[x]) begin
           int first;
@@ -1901,18 +2325,23 @@ package etm_bench_pkg;
         end
       end
 
-      // the threshold compares with the occupancy exactly
+      // the gate compares credits outstanding plus queued unicast with the threshold exactly, and
+      // a credit carries no more than the room left below it
       begin_config_burst();
       config_write(9, 32'hFFFF);
       config_write('h10 + 9, 32'd2);
       config_write('h20 + 9, 32'd6);
       end_config_burst(1);
+      void'(spend_all(9, -1));
+      wait_traffic_drained(2000);
       ready_mode[9] = READY_NEVER;
-      for (int i = 0; i < TX_CREDITS; i++) void'(send_unicast(9, known_class(9, 0), 100));
+      wait_cycles(40);
+      if (credit_sum(9) != 6) fail($sformatf("port 9 idle with fill threshold 6 has %0d credits outstanding", credit_sum(9)));
+      for (int i = 0; i < TX_CREDITS; i++) void'(send_credited(9, known_class(9, 0)));
       wait_fabric_idle();
-      wait_cycles(20);
-      for (int held = 1; held <= 7; held++) begin
-        void'(send_unicast(9, known_class(9, 0), 100));
+      wait_cycles(40);
+      for (int held = 1; held <= 6; held++) begin
+        void'(send_credited(9, known_class(9, 0)));
         wait_fabric_idle();
         wait_cycles(20);
         words_before[9] = credit_words[9];
@@ -1920,19 +2349,45 @@ package etm_bench_pkg;
         if (models[2].occupancy[1] != held) begin
           fail($sformatf("bench: port 9 holds %0d, expected %0d", models[2].occupancy[1], held));
         end
-        if ((credit_words[9] != words_before[9]) != (held < 6)) begin
-          fail($sformatf("port 9 with occupancy %0d and fill threshold 6: %0d credits in 40 cycles", held,
-                         credit_words[9] - words_before[9]));
+        if (credit_words[9] != words_before[9] || credit_sum(9) != 6) begin
+          fail($sformatf("port 9 with %0d queued and fill threshold 6: %0d credits in 40 cycles, %0d outstanding", held,
+                         credit_words[9] - words_before[9], credit_floor[9]));
         end
       end
+      credit_log_edge.delete();
+      credit_log_port.delete();
+      credit_log_count.delete();
+      credit_log_enable = 1;
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        pulse_ready(9);
+        wait_cycles(40);
+      end
+      begin_config_burst();
+      config_write('h20 + 9, 32'd9);
+      end_config_burst(1);
+      wait_cycles(40);
+      credit_log_enable = 0;
+      begin
+        int counts[$];
+        foreach (credit_log_port[i]) begin
+          if (credit_log_port[i] == 9) counts.push_back(credit_log_count[i]);
+        end
+        if (counts.size() < 3 || counts[0] != 1 || counts[1] != 1 || counts[2] != 2) begin
+          fail($sformatf("port 9: credits %p after two transfers and a threshold raised by 3, expected 1, 1, 2 and 1",
+                         counts));
+        end
+      end
+      if (credit_sum(9) != 9) fail($sformatf("port 9 with fill threshold 9 has %0d credits outstanding and queued", credit_sum(9)));
       ready_mode[9] = READY_ALWAYS;
+      void'(spend_all(9, -1));
+      wait_traffic_drained(2000);
 
       // mfc_xoff from a partition's free store slots
       begin_config_burst();
       for (int x = 0; x < PORTS; x++) begin
         config_write(x, 32'd37);
         config_write('h10 + x, 32'd8);
-        config_write('h20 + x, 32'd48);
+        config_write('h20 + x, 32'd40);
       end
       end_config_burst(1);
       wait_traffic_drained(4000);
@@ -2007,8 +2462,81 @@ package etm_bench_pkg;
     endtask
 
     // DROPS
+    // Port 0 stops while 32 descriptors, each with three copies for it in three classes, wait in
+    // the replication queue. The walker must hold them back, mfc_xoff must rise, and the unicast
+    // that the fabric then sends on its credits must find room. Nothing may be dropped, and once
+    // tx_ready rises every queue drains in order.
+    task case_multicast_space();
+      int quanta[CLASSES];
+      int unicast_count;
+      longint walks_number;
+      longint level_number;
+      longint occupancy_number;
+      begin_case("multicast_space");
+      models[0].exact = 0;
+      loose_credit_check[0] = 1;
+      default_quanta(quanta);
+      begin_config_burst();
+      build_group(400, '{170}, '{target_of(0, 1), target_of(0, 2), target_of(0, 3)});
+      configure_port(0, 40, 8'hFF, quanta);
+      config_write('h0000, 32'd256);
+      config_write('h0030, 32'd16);
+      end_config_burst(1);
+      prime_partitions();
+      ready_mode[0] = READY_NEVER;
+      wait_credits_held(16'h0001, int'(registers.fill_threshold[0]), 2000);
+
+      honor_xoff = 0;
+      for (int i = 0; i < 32; i++) void'(send_multicast(400, random_length()));
+      wait_fabric_idle();
+      honor_xoff = 1;
+      wait_cycles(60);
+      walks_number = config_read('h0032);
+      level_number = config_read('h0033);
+      wait_reads_done();
+      if (read_results[walks_number] >= 32 || read_results[level_number] < 16) begin
+        fail($sformatf("port 0 stopped: %0d of 32 walks ended and %0d descriptors wait, expected the walker to wait",
+                       read_results[walks_number], read_results[level_number]));
+      end
+      if (!xoff_sampled) fail("mfc_xoff low while the walker waits for port 0");
+
+      unicast_count = spend_all(0, -1);
+      note($sformatf("the fabric spends %0d credits for port 0", unicast_count));
+      wait_fabric_idle();
+      wait_cycles(40);
+      void'(config_read_expect(partition_address(0, 'h40), 32'd0));
+      void'(config_read_expect(partition_address(0, 'h44), 32'(unicast_count)));
+      occupancy_number = config_read(partition_address(0, 'h50));
+      walks_number = config_read('h0032);
+      wait_reads_done();
+      if (read_results[occupancy_number] > 32'(registers.multicast_share[0][0])) begin
+        fail($sformatf("port 0 holds %0d multicast copies, above its multicast share", read_results[occupancy_number]));
+      end
+      if (read_results[walks_number] >= 32) fail("the walker went on while port 0 had no room");
+      if (!xoff_sampled) fail("mfc_xoff fell while the walker still waits for port 0");
+
+      ready_mode[0] = READY_ALWAYS;
+      wait_walks_complete();
+      wait_traffic_drained(8000);
+      if (board.delivered[0] != board.expected[0]) begin
+        fail($sformatf("port 0 sent %0d of %0d descriptors and copies", board.delivered[0], board.expected[0]));
+      end
+      void'(config_read_expect(partition_address(0, 'h40), 32'd0));
+      begin_config_burst();
+      config_write('h0000, 32'd37);
+      config_write('h0030, 32'd48);
+      end_config_burst(1);
+      loose_credit_check[0] = 0;
+      models[0].resume_exact(edge_count);
+      end_case();
+    endtask
+
     task test_drops();
       int quanta[CLASSES];
+      logic [31:0] drops_before;
+      logic [31:0] drops_after;
+      longint drops_numbers[PORTS_PER_PARTITION];
+      case_multicast_space();
       prime_partitions();
 
       // a port at its share
@@ -2073,6 +2601,85 @@ package etm_bench_pkg;
       end
       wait_config_settled();
 
+      // a share lowered below what the port holds: admitted descriptors stay, and later ones are
+      // dropped until the port has drained below the new share
+      ready_mode[8] = READY_NEVER;
+      for (int i = 0; i < TX_CREDITS + 30; i++) void'(send_unicast(8, known_class(8, 0), random_length()));
+      wait_fabric_idle();
+      wait_cycles(20);
+      config_write(partition_address(2, 0), 32'd20);
+      wait_config_settled();
+      ready_mode[8] = READY_PULSE;
+      ready_period[8] = 7;
+      for (int i = 0; i < 40; i++) void'(send_unicast(8, known_class(8, 0), random_length(), 3));
+      wait_fabric_idle();
+      ready_mode[8] = READY_ALWAYS;
+      wait_traffic_drained(4000);
+      void'(config_read(partition_address(2, 'h40)));
+
+      // more than 128 descriptors of each kind at port 8
+      current_quanta(8, quanta);
+      configure_port(8, 200, registers.strict_mask[2][0], quanta);
+      wait_config_settled();
+      ready_mode[8] = READY_NEVER;
+      for (int i = 0; i < TX_CREDITS + 137; i++) void'(send_unicast(8, known_class(8, 0), random_length()));
+      wait_fabric_idle();
+      wait_cycles(20);
+      void'(config_read(partition_address(2, 'h44)));
+      wait_reads_done();
+      ready_mode[8] = READY_ALWAYS;
+      wait_traffic_drained(4000);
+      models[2].exact = 0;
+      begin_config_burst();
+      build_group(81, '{141}, '{target_of(8, 1), target_of(8, 2), target_of(8, 3)});
+      config_write(partition_address(2, 'h08), 32'd200);
+      config_write('h0048, 32'd200);
+      end_config_burst(1);
+      ready_mode[8] = READY_NEVER;
+      for (int i = 0; i < 50; i++) void'(send_multicast(81, random_length()));
+      wait_fabric_idle();
+      wait_walks_complete();
+      wait_cycles(20);
+      begin_config_burst();
+      void'(config_read_expect(partition_address(2, 'h50), 32'(3 * 50 - TX_CREDITS)));
+      end_config_burst(1);
+      // the multicast share lowered below the copies held: the port sends one in 8 cycles while
+      // new copies arrive, and it stays above the share, so every new copy is dropped
+      begin
+        longint transfers_before;
+        read_register(partition_address(2, 'h40), drops_before);
+        begin_config_burst();
+        config_write(partition_address(2, 'h08), 32'd138);
+        end_config_burst(1);
+        transfers_before = port_transfers[8];
+        ready_mode[8] = READY_PULSE;
+        ready_period[8] = 8;
+        for (int i = 0; i < 10; i++) void'(send_multicast(81, random_length()));
+        wait_fabric_idle();
+        wait_cycles(40);
+        ready_mode[8] = READY_NEVER;
+        wait_walks_complete();
+        wait_cycles(20);
+        read_register(partition_address(2, 'h40), drops_after);
+        if (drops_after - drops_before != 32'd30) begin
+          fail($sformatf("port 8 above its lowered multicast share dropped %0d of 30 copies", drops_after - drops_before));
+        end
+        begin_config_burst();
+        void'(config_read_expect(partition_address(2, 'h50), 32'(3 * 50 - TX_CREDITS - (port_transfers[8] - transfers_before))));
+        end_config_burst(1);
+      end
+      ready_mode[8] = READY_ALWAYS;
+      wait_traffic_drained(4000);
+      begin_config_burst();
+      config_write(partition_address(2, 'h08), 32'd22);
+      config_write('h0048, 32'd22);
+      end_config_burst(1);
+      configure_port(8, 64, registers.strict_mask[2][0], quanta);
+      wait_config_settled();
+      models[2].drops[0] = longint'(drops_after);
+      models[2].resume_exact(edge_count);
+      prime_partitions();
+
       // a full store in partition 1
       for (int x = 4; x < 8; x++) begin
         current_quanta(x, quanta);
@@ -2094,23 +2701,147 @@ package etm_bench_pkg;
       set_ready_partition(1, READY_ALWAYS);
       wait_traffic_drained(4000);
 
-      // multicast copies dropped at a share
+      // multicast copies dropped at a share. Each stopped port admits its share and the three
+      // that its transmit credits take out, and drops the other 23 of its 30 copies.
       models[3].exact = 0;
       expect_fabric_ready = 0;
       begin_config_burst();
-      build_group(80, '{140}, '{target_of(12, 0), target_of(12, 1), target_of(12, 2)});
-      config_write(partition_address(3, 0), 32'd4);
+      for (int x = 0; x < PORTS_PER_PARTITION; x++) begin
+        build_group(80 + 2 * x, '{140 + 2 * x}, '{target_of(12 + x, 0), target_of(12 + x, 1), target_of(12 + x, 2)});
+        config_write(partition_address(3, 'h08 + x), 32'd4);
+        drops_numbers[x] = config_read(partition_address(3, 'h40 + x));
+      end
       end_config_burst(0);
-      ready_mode[12] = READY_NEVER;
-      for (int i = 0; i < 10; i++) void'(send_multicast(80, random_length()));
+      set_ready_partition(3, READY_NEVER);
+      for (int i = 0; i < 10 * PORTS_PER_PARTITION; i++) void'(send_multicast(80 + 2 * (i % PORTS_PER_PARTITION), random_length()));
       wait_fabric_idle();
       wait_walks_complete();
       wait_cycles(20);
-      ready_mode[12] = READY_ALWAYS;
+      for (int x = 0; x < PORTS_PER_PARTITION; x++) begin
+        read_register(partition_address(3, 'h40 + x), drops_after);
+        if (drops_after - read_results[drops_numbers[x]] != 32'd23) begin
+          fail($sformatf("port %0d at its multicast share of 4 dropped %0d of 30 copies", 12 + x,
+                         drops_after - read_results[drops_numbers[x]]));
+        end
+      end
+      set_ready_partition(3, READY_ALWAYS);
       drain_and_check();
     endtask
 
     // CORE RESET
+    // The head and chain memories power up with random contents, and a core reset leaves the
+    // chain table as it was. Multicast descriptors for groups never written since the reset,
+    // and table reads, arrive in the first cycles after each reset. The walker must clear every
+    // head first, so that each such descriptor is dropped and counted and no copy leaves, and
+    // table accesses must wait for it while register accesses go on. A written group whose chain
+    // loops ends its walk at 256 entries.
+    // A table read transferred at edge F, alone in the fabric receiver, reaches the memory at edge
+    // max(F + 2, R + 260) after a reset released at edge R, and is answered a fixed time later.
+    function void check_held_read(longint number, longint release_edge, longint table_latency);
+      longint access_edge;
+      access_edge = read_issue_edges[number] + 2;
+      if (access_edge < release_edge + 2 + TABLE_INIT_CYCLES + 2) access_edge = release_edge + 2 + TABLE_INIT_CYCLES + 2;
+      if (read_response_edges[number] != access_edge - 2 + table_latency) begin
+        fail($sformatf("a head read transferred at edge %0d, %0d edges after the reset, was answered at edge %0d, expected %0d",
+                       read_issue_edges[number], read_issue_edges[number] - release_edge, read_response_edges[number],
+                       access_edge - 2 + table_latency));
+      end
+    endfunction
+
+    task case_table_init();
+      int groups[$];
+      longint register_number;
+      longint head_number;
+      longint sample_edge;
+      longint release_edge;
+      longint table_latency;
+      int serial;
+      begin_case("table_init");
+      models[3].exact = 0;
+      expect_fabric_ready = 0;
+      table_access_early = 1;
+
+      // power-on
+      release_edge = reset_release_edge;
+      groups = '{5, 'h105, 'h205, 'h3FF};
+      foreach (groups[i]) void'(send_multicast(groups[i], random_length()));
+      register_number = config_read('h0031);
+      head_number = config_read('h0800 + 2 * 'h205);
+      wait_reads_done();
+      if (read_response_edges[register_number] > read_issue_edges[register_number] + 16) begin
+        fail($sformatf("a register read during the head initialisation took %0d cycles",
+                       read_response_edges[register_number] - read_issue_edges[register_number]));
+      end
+      begin
+        longint number;
+        number = config_read('h0801 + 2 * 'h105);
+        wait_reads_done();
+        table_latency = read_response_edges[number] - read_issue_edges[number];
+      end
+      check_held_read(head_number, release_edge, table_latency);
+      wait_walks_complete();
+      begin_config_burst();
+      void'(config_read_expect('h0034, 32'd4));
+      void'(config_read_expect('h0036, 32'd4));
+      void'(config_read_expect('h0037, 32'd0));
+      end_config_burst(0);
+
+      // a written group whose chain loops to itself
+      begin_config_burst();
+      write_chain(7, chain_value(target_of(12, 0), -1, -1, 7, 0));
+      write_head('h207, head_value(1, 7));
+      end_config_burst(0);
+      void'(send_multicast('h207, random_length()));
+      wait_fabric_idle();
+      wait_walks_complete();
+      begin_config_burst();
+      void'(config_read_expect('h0036, 32'd4));
+      void'(config_read_expect('h0037, 32'd1));
+      end_config_burst(0);
+      wait_traffic_drained(4000);
+
+      // core reset: the loop stays in the chain table, and its group is unwritten again
+      core_reset_assert(sample_edge);
+      while (edge_count < sample_edge + 1) @(negedge pins.clk);
+      clear_fabric_queue();
+      register_number = config_read('h0010);
+      head_number = config_read('h0800 + 2 * 'h207);
+      serial = send_multicast('h207, random_length());
+      wait_cycles(6);
+      core_reset_release(release_edge);
+      wait_reads_done();
+      if (read_results[register_number] !== 32'd8) fail("register read after the core reset did not return the reset burst");
+      if (read_issue_edges[register_number] != release_edge + 3 || read_response_edges[register_number] > release_edge + 16) begin
+        fail($sformatf("a register read offered through the reset was taken at edge %0d and answered at %0d, reset left at %0d",
+                       read_issue_edges[register_number], read_response_edges[register_number], release_edge));
+      end
+      check_held_read(head_number, release_edge, table_latency);
+      wait_walks_complete();
+      wait_cycles(40);
+      if (!board.records.exists(serial)) fail("the multicast descriptor offered through the reset was not taken");
+      else if (board.records[serial].delivered != 0) fail("a descriptor for a group unwritten since the reset was copied");
+      begin_config_burst();
+      void'(config_read_expect('h0032, 32'd1));
+      void'(config_read_expect('h0036, 32'd1));
+      void'(config_read_expect('h0037, 32'd0));
+      end_config_burst(0);
+
+      // configuration after the initialisation
+      begin_config_burst();
+      write_chain(8, chain_value(target_of(13, 2), target_of(12, 1), -1, 0, 1));
+      write_head('h207, head_value(1, 8));
+      void'(config_read('h0800 + 2 * 'h207));
+      void'(config_read('h0801 + 2 * 'h207));
+      void'(config_read('h0010));
+      end_config_burst(0);
+      for (int i = 0; i < 4; i++) void'(send_multicast('h207, random_length()));
+      wait_fabric_idle();
+      wait_walks_complete();
+      wait_traffic_drained(4000);
+      table_access_early = 0;
+      end_case();
+    endtask
+
     task test_core_reset();
       int quanta[CLASSES];
       longint sample_edge;
@@ -2118,6 +2849,7 @@ package etm_bench_pkg;
       int attempt_serial;
       longint attempt_read;
 
+      case_table_init();
       models[3].exact = 0;
       expect_fabric_ready = 0;
       begin_config_burst();
@@ -2194,8 +2926,19 @@ package etm_bench_pkg;
                          release_edge + 3));
         end
         wait_cycles(40);
-        if (round != 1 && round != 4 && board.records[attempt_serial].delivered == 0) begin
+        if (round != 1 && round != 2 && round != 4 && board.records[attempt_serial].delivered == 0) begin
           fail("the descriptor offered through the reset never left");
+        end
+
+        // time of day kept counting: credits resume at the rate, with no burst from the reset.
+        // The fabric keeps them, and a port stops getting credits at its fill threshold, so this
+        // is seen before the fabric sends again.
+        for (int x = 0; x < PORTS; x++) last_credit_edge[x] = 0;
+        wait_cycles(150);
+        for (int x = 0; x < PORTS; x++) begin
+          if (last_credit_edge[x] <= release_edge) begin
+            fail($sformatf("port %0d got no credit in the 150 cycles after the core reset", x));
+          end
         end
 
         // reset values, empty queues, tables kept
@@ -2213,18 +2956,18 @@ package etm_bench_pkg;
           void'(config_read('h1000 + 2 * 150 + a));
           void'(config_read('h1000 + 2 * 151 + a));
         end
+        // the reset cleared the heads and kept the chains
+        write_head(90, head_value(1, 150));
+        write_head(91, head_value(1, 151));
         end_config_burst(0);
+        if (round == 2) begin
+          wait_walks_complete();
+          begin_config_burst();
+          void'(config_read_expect('h0036, 32'd1));
+          end_config_burst(0);
+        end
         if (round == 1 && read_results[attempt_read] !== 32'd8) begin
           fail("read taken in the first cycle after reset did not return the reset burst");
-        end
-
-        // time of day kept counting: credits resume at the rate, with no burst from the reset
-        for (int x = 0; x < PORTS; x++) last_credit_edge[x] = 0;
-        wait_cycles(150);
-        for (int x = 0; x < PORTS; x++) begin
-          if (last_credit_edge[x] <= release_edge) begin
-            fail($sformatf("port %0d got no credit in the 150 cycles after the core reset", x));
-          end
         end
         wait_traffic_drained(8000);
         prime_partitions();
@@ -2466,6 +3209,7 @@ package etm_bench_pkg;
           item.explicit_read = 0;
           item.explicit_value = '0;
           item.at_edge = base + t - ADMISSION_DELAY;
+          spend_credit(port);
           fabric_items.push_back(item);
         end
       end
@@ -2595,6 +3339,8 @@ package etm_bench_pkg;
         if (cycle == 4000) begin
           longint sample_edge;
           longint release_edge;
+          logic [63:0] saved_heads[$];
+          foreach (groups[i]) saved_heads.push_back(tables.heads[groups[i]]);
           core_reset_assert(sample_edge);
           wait_cycles(3);
           clear_fabric_queue();
@@ -2604,6 +3350,10 @@ package etm_bench_pkg;
           set_ready_all(READY_ALWAYS);
           wait_traffic_drained(2000);
           prime_partitions();
+          // the reset cleared the heads and kept the chains
+          begin_config_burst();
+          foreach (groups[i]) write_head(groups[i], saved_heads[i]);
+          end_config_burst(0);
         end
         if (fabric_items.size() < 4) begin
           int choice;
@@ -2670,6 +3420,24 @@ package etm_bench_pkg;
         "pointer": test_pointer();
         "random": test_random();
         "counterexamples": test_counterexamples();
+        "credit_hold": begin
+          case_credit_hold();
+          drain_and_check();
+        end
+        "multicast_space": begin
+          case_multicast_space();
+          drain_and_check();
+        end
+        "table_init": begin
+          case_table_init();
+          drain_and_check();
+        end
+        "head_change": begin
+          for (int p = 0; p < PARTITIONS; p++) models[p].exact = 0;
+          expect_fabric_ready = 0;
+          case_head_change();
+          drain_and_check();
+        end
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();
@@ -2698,6 +3466,15 @@ package etm_bench_pkg;
         rate_upper[x] = 37;
         burst_upper[x] = 8;
         credit_settle_edge[x] = 0;
+        credits_held[x] = 0;
+        credits_received[x] = 0;
+        credit_floor[x] = 0;
+        events_seen[x] = 0;
+        credit_clean[x] = 1;
+        floor_valid[x] = 1;
+        spend_auto[x] = 0;
+        spend_class[x] = -1;
+        loose_credit_check[x] = 0;
       end
       for (int p = 0; p < PARTITIONS; p++) begin
         partition_transfers[p] = 0;

@@ -19,6 +19,8 @@ package etm_ref_model_pkg;
   localparam int ADMISSION_DELAY = 4;  // fabric transfer edge to admission edge
   localparam int OUTPUT_DELAY = 3;     // grant edge to output register edge
   localparam int CHARGE_DELAY = 2;     // grant edge to deficit charge edge
+  localparam int RELEASE_DELAY = 2;    // grant edge to the edge at which the port occupancy falls
+  localparam int TABLE_INIT_CYCLES = 256;
 
   localparam logic [1:0] KIND_UNICAST = 2'd0;
   localparam logic [1:0] KIND_MULTICAST = 2'd1;
@@ -157,11 +159,16 @@ package etm_ref_model_pkg;
     int length;
   } charge_t;
 
+  typedef struct {
+    longint edge_value;
+    int port;
+  } release_t;
+
   class partition_model;
     int index;
     bit exact;
 
-    int share [PORTS_PER_PARTITION];
+    int unicast_share [PORTS_PER_PARTITION];
     bit [7:0] strict_mask [PORTS_PER_PARTITION];
     int quantum [QUEUES];
 
@@ -169,6 +176,7 @@ package etm_ref_model_pkg;
     timed_word_t queue_words [QUEUES][$];
     timed_word_t port_words [PORTS_PER_PARTITION][$];
     charge_t charges [$];
+    release_t releases [$];
     int deficit [QUEUES];
     bit deficit_known [QUEUES];
     bit loose_traffic [QUEUES];
@@ -178,8 +186,9 @@ package etm_ref_model_pkg;
     int last_class [PORTS_PER_PARTITION];
     bit last_class_known [PORTS_PER_PARTITION];
     int credits [PORTS_PER_PARTITION];
-    int occupancy [PORTS_PER_PARTITION];
+    int occupancy [PORTS_PER_PARTITION];  // unicast admitted and not yet released
     longint drops [PORTS_PER_PARTITION];
+    longint admission_events [PORTS_PER_PARTITION];  // unicast admitted or dropped
     int held;
     int popped_last_edge;
     bit granted_last_edge;
@@ -195,7 +204,7 @@ package etm_ref_model_pkg;
 
     function void reset_configuration();
       for (int x = 0; x < PORTS_PER_PARTITION; x++) begin
-        share[x] = 64;
+        unicast_share[x] = 40;
         strict_mask[x] = 8'h00;
       end
       for (int q = 0; q < QUEUES; q++) begin
@@ -207,6 +216,7 @@ package etm_ref_model_pkg;
     function void reset_state();
       arrivals.delete();
       charges.delete();
+      releases.delete();
       for (int q = 0; q < QUEUES; q++) begin
         queue_words[q].delete();
         deficit[q] = 0;
@@ -221,6 +231,7 @@ package etm_ref_model_pkg;
         credits[x] = TX_CREDITS;
         occupancy[x] = 0;
         drops[x] = 0;
+        admission_events[x] = 0;
         last_activity_edge[x] = 0;
       end
       last_port = 0;
@@ -236,6 +247,7 @@ package etm_ref_model_pkg;
     function void resume_exact(longint e);
       arrivals.delete();
       charges.delete();
+      releases.delete();
       for (int q = 0; q < QUEUES; q++) begin
         queue_words[q].delete();
         if (loose_traffic[q]) begin
@@ -275,7 +287,7 @@ package etm_ref_model_pkg;
     // New port settings, taken while the port is quiet. A class granted while strict has a
     // deficit that the note does not fix once it turns DWRR, so the model stops relying on it.
     function void configure_port(int port, int share_value, bit [7:0] mask, int quanta [CLASSES]);
-      share[port] = share_value;
+      unicast_share[port] = share_value;
       for (int c = 0; c < CLASSES; c++) begin
         int q;
         q = port * CLASSES + c;
@@ -283,6 +295,13 @@ package etm_ref_model_pkg;
         quantum[q] = quanta[c];
       end
       strict_mask[port] = mask;
+    endfunction
+
+    function bit arrival_pending(int port);
+      foreach (arrivals[i]) begin
+        if (word_port(arrivals[i].word) % PORTS_PER_PARTITION == port) return 1;
+      end
+      return 0;
     endfunction
 
     function int queue_count(int q);
@@ -447,7 +466,8 @@ package etm_ref_model_pkg;
         arrival_port = word_port(arrival.word) % PORTS_PER_PARTITION;
         arrival_queue = arrival_port * CLASSES + word_class(arrival.word);
         ready_slots = STORE_SLOTS - held - popped_last_edge;
-        if (occupancy[arrival_port] >= share[arrival_port] || ready_slots <= 0) begin
+        admission_events[arrival_port]++;
+        if (occupancy[arrival_port] >= unicast_share[arrival_port] || ready_slots <= 0) begin
           drops[arrival_port]++;
         end else begin
           admitted = 1;
@@ -462,8 +482,11 @@ package etm_ref_model_pkg;
 
       if (granted) begin
         timed_word_t output_word;
+        release_t occupancy_release;
         granted_word = queue_words[granted_queue].pop_front();
-        occupancy[granted_port]--;
+        occupancy_release.edge_value = e + RELEASE_DELAY;
+        occupancy_release.port = granted_port;
+        releases.push_back(occupancy_release);
         credits[granted_port]--;
         output_word.word = granted_word.word;
         output_word.edge_value = e + OUTPUT_DELAY;
@@ -495,6 +518,12 @@ package etm_ref_model_pkg;
       popped_last_edge = popped_now;
       granted_last_edge = granted;
 
+      while (releases.size() > 0 && releases[0].edge_value <= e) begin
+        release_t occupancy_release;
+        occupancy_release = releases.pop_front();
+        occupancy[occupancy_release.port]--;
+      end
+
       while (charges.size() > 0 && charges[0].edge_value <= e) begin
         charge_t charge;
         charge = charges.pop_front();
@@ -525,6 +554,12 @@ package etm_ref_model_pkg;
   endclass
 
   // GROUP HEAD AND CHAIN TABLES
+  typedef enum int {
+    WALK_LAST_MARK,    // ended at a last mark
+    WALK_EMPTY_GROUP,  // head not valid, descriptor dropped
+    WALK_OVER_LIMIT    // 256 entries without a last mark
+  } walk_outcome_t;
+
   class table_model;
     logic [63:0] heads [GROUPS];
     bit head_written [GROUPS];
@@ -534,13 +569,18 @@ package etm_ref_model_pkg;
     bit staging_known;
 
     function new();
-      for (int g = 0; g < GROUPS; g++) begin
-        heads[g] = '0;
-        head_written[g] = 0;
-      end
       for (int i = 0; i < CHAIN_ENTRIES; i++) begin
         chains[i] = '0;
         chain_written[i] = 0;
+      end
+      core_reset();
+    endfunction
+
+    // The walker clears every head after a core reset; the chain table keeps its contents.
+    function void core_reset();
+      for (int g = 0; g < GROUPS; g++) begin
+        heads[g] = '0;
+        head_written[g] = 1;
       end
       staging = '0;
       staging_known = 0;
@@ -593,17 +633,17 @@ package etm_ref_model_pkg;
     endfunction
 
     // Targets of one walk, as port * 8 + class, in the order the chain gives them.
-    function void walk_entry(logic [63:0] head, ref int targets[$], ref int visited[$]);
+    function walk_outcome_t walk_entry(logic [63:0] head, ref int targets[$], ref int visited[$]);
       int entry;
       targets.delete();
       visited.delete();
-      if (!head[8]) return;
+      if (!head[8]) return WALK_EMPTY_GROUP;
       entry = int'(head[7:0]);
       for (int step_index = 0; step_index < WALK_LIMIT; step_index++) begin
         logic [63:0] chain;
         if (!chain_written[entry]) begin
           fail($sformatf("bench: walk reaches chain entry %0d, which was never written", entry));
-          return;
+          return WALK_LAST_MARK;
         end
         chain = chains[entry];
         visited.push_back(entry);
@@ -612,19 +652,20 @@ package etm_ref_model_pkg;
           target = chain[8 * t +: 8];
           if (target[7]) targets.push_back(int'(target[6:0]));
         end
-        if (chain[40]) return;
+        if (chain[40]) return WALK_LAST_MARK;
         entry = int'(chain[39:32]);
       end
+      return WALK_OVER_LIMIT;
     endfunction
 
-    function void walk(int group, ref int targets[$]);
+    function walk_outcome_t walk(int group, ref int targets[$]);
       int visited[$];
       if (!head_written[group]) begin
-        fail($sformatf("bench: multicast to group %0d, whose head was never written", group));
+        fail($sformatf("bench: multicast to group %0d, whose head is not known", group));
         targets.delete();
-        return;
+        return WALK_EMPTY_GROUP;
       end
-      walk_entry(heads[group], targets, visited);
+      return walk_entry(heads[group], targets, visited);
     endfunction
   endclass
 
@@ -642,6 +683,7 @@ package etm_ref_model_pkg;
     int first_targets [$];
     int second_targets [$];
     int generation;
+    int walk_index;
     int delivered;
     longint accept_edge;
     longint deliver_edge;
@@ -655,9 +697,12 @@ package etm_ref_model_pkg;
     int pending_multicast [ALL_QUEUES][$];
     longint dropped [PORTS];
     longint delivered [PORTS];
+    longint delivered_unicast [PORTS];
     longint expected [PORTS];
     int generation;
     longint multicast_accepted;
+    walk_outcome_t first_outcome [$];   // of each multicast accepted since the reset, in order
+    walk_outcome_t second_outcome [$];  // the other chain's, where a head change leaves two
     int ambiguous_serials [$];
     bit new_seen [int];
     int followed_old_count = 0;
@@ -672,9 +717,26 @@ package etm_ref_model_pkg;
       for (int x = 0; x < PORTS; x++) begin
         dropped[x] = 0;
         delivered[x] = 0;
+        delivered_unicast[x] = 0;
         expected[x] = 0;
       end
       multicast_accepted = 0;
+      first_outcome.delete();
+      second_outcome.delete();
+    endfunction
+
+    // Walks among the first count accepted that end with the outcome: at least low, at most high.
+    function void outcome_bounds(walk_outcome_t outcome, longint count, output longint low, output longint high);
+      low = 0;
+      high = 0;
+      for (longint i = 0; i < count && i < first_outcome.size(); i++) begin
+        bit first_is;
+        bit second_is;
+        first_is = first_outcome[i] == outcome;
+        second_is = second_outcome[i] == outcome;
+        if (first_is && second_is) low++;
+        if (first_is || second_is) high++;
+      end
     endfunction
 
     function void add_unicast(logic [63:0] word, longint e);
@@ -708,7 +770,7 @@ package etm_ref_model_pkg;
       list.insert(position, value);
     endfunction
 
-    function void add_multicast(logic [63:0] word, int targets[$], longint e);
+    function void add_multicast(logic [63:0] word, int targets[$], walk_outcome_t outcome, longint e);
       descriptor_record record;
       int serial;
       serial = word_serial(word);
@@ -730,15 +792,30 @@ package etm_ref_model_pkg;
         pending_multicast[targets[i]].push_back(serial);
         expected[targets[i] / CLASSES]++;
       end
+      record.walk_index = int'(multicast_accepted);
+      first_outcome.push_back(outcome);
+      second_outcome.push_back(outcome);
       multicast_accepted++;
+    endfunction
+
+    // The other chain sends the same copies but may end differently.
+    function void set_second_outcome(int serial, walk_outcome_t outcome);
+      descriptor_record record;
+      record = records[serial];
+      if (record.generation == generation && record.walk_index < second_outcome.size()) begin
+        second_outcome[record.walk_index] = outcome;
+      end
     endfunction
 
     // The walk may follow either of two chains (a head rewritten around it). Its copies are
     // then tentative until the end of the run, and not counted as drops.
-    function void make_ambiguous(int serial, int second[$], bit second_is_new);
+    function void make_ambiguous(int serial, int second[$], walk_outcome_t outcome, bit second_is_new);
       descriptor_record record;
       record = records[serial];
       if (record.ambiguous) return;
+      if (record.generation == generation && record.walk_index < second_outcome.size()) begin
+        second_outcome[record.walk_index] = outcome;
+      end
       record.ambiguous = 1;
       record.first_is_new = !second_is_new;
       record.second_possible = 1;
@@ -805,6 +882,7 @@ package etm_ref_model_pkg;
           fail($sformatf("port %0d: unicast %s out of order or repeated", port, hex64(word)));
         end
         record.delivered++;
+        delivered_unicast[port]++;
         return;
       end
 
@@ -918,8 +996,13 @@ package etm_ref_model_pkg;
     READ_TABLE_NEW,   // a table entry never written
     READ_WALKS,
     READ_LEVEL,
+    READ_ACCEPTED,
+    READ_MARK,
+    READ_EMPTY_GROUP_DROPS,
+    READ_WALK_LIMIT_ERRORS,
     READ_DROPS,
     READ_OCCUPANCY,
+    READ_MULTICAST_OCCUPANCY,
     READ_FREE,
     READ_QUEUE_COUNT
   } read_kind_t;
@@ -942,9 +1025,11 @@ package etm_ref_model_pkg;
     logic [15:0] credit_rate [PORTS];
     logic [7:0] credit_burst [PORTS];
     logic [8:0] fill_threshold [PORTS];
+    logic [8:0] multicast_threshold [PORTS];
     logic [6:0] xoff_queue_threshold;
     logic [8:0] xoff_free_threshold;
-    logic [8:0] share [PARTITIONS][PORTS_PER_PARTITION];
+    logic [8:0] unicast_share [PARTITIONS][PORTS_PER_PARTITION];
+    logic [8:0] multicast_share [PARTITIONS][PORTS_PER_PARTITION];
     logic [7:0] strict_mask [PARTITIONS][PORTS_PER_PARTITION];
     logic [13:0] quantum [PARTITIONS][QUEUES];
 
@@ -956,13 +1041,15 @@ package etm_ref_model_pkg;
       for (int x = 0; x < PORTS; x++) begin
         credit_rate[x] = 16'd37;
         credit_burst[x] = 8'd8;
-        fill_threshold[x] = 9'd48;
+        fill_threshold[x] = 9'd40;
+        multicast_threshold[x] = 9'd22;
       end
       xoff_queue_threshold = 7'd48;
       xoff_free_threshold = 9'd32;
       for (int p = 0; p < PARTITIONS; p++) begin
         for (int x = 0; x < PORTS_PER_PARTITION; x++) begin
-          share[p][x] = 9'd64;
+          unicast_share[p][x] = 9'd40;
+          multicast_share[p][x] = 9'd22;
           strict_mask[p][x] = 8'h00;
         end
         for (int q = 0; q < QUEUES; q++) begin
@@ -989,14 +1076,20 @@ package etm_ref_model_pkg;
         else if (address == 'h31) value = 32'(xoff_free_threshold);
         else if (address == 'h32) return READ_WALKS;
         else if (address == 'h33) return READ_LEVEL;
+        else if (address == 'h34) return READ_ACCEPTED;
+        else if (address == 'h35) return READ_MARK;
+        else if (address == 'h36) return READ_EMPTY_GROUP_DROPS;
+        else if (address == 'h37) return READ_WALK_LIMIT_ERRORS;
+        else if (address >= 'h40 && address < 'h50) value = 32'(multicast_threshold[address - 'h40]);
         return READ_FIXED;
       end
       if (is_partition_address(address)) begin
         int register_number;
         partition = (address >> 8) & 3;
         register_number = address & 'hFF;
-        if (register_number < 'h04) value = 32'(share[partition][register_number]);
+        if (register_number < 'h04) value = 32'(unicast_share[partition][register_number]);
         else if (register_number < 'h08) value = 32'(strict_mask[partition][register_number - 'h04]);
+        else if (register_number < 'h0C) value = 32'(multicast_share[partition][register_number - 'h08]);
         else if (register_number >= 'h20 && register_number < 'h40) value = 32'(quantum[partition][register_number - 'h20]);
         else if (register_number >= 'h40 && register_number < 'h44) begin
           item = register_number - 'h40;
@@ -1006,6 +1099,9 @@ package etm_ref_model_pkg;
           return READ_OCCUPANCY;
         end else if (register_number == 'h48) begin
           return READ_FREE;
+        end else if (register_number >= 'h50 && register_number < 'h54) begin
+          item = register_number - 'h50;
+          return READ_MULTICAST_OCCUPANCY;
         end else if (register_number >= 'h60 && register_number < 'h80) begin
           item = register_number - 'h60;
           return READ_QUEUE_COUNT;
@@ -1023,6 +1119,7 @@ package etm_ref_model_pkg;
         else if (address < 'h30) fill_threshold[address - 'h20] = data[8:0];
         else if (address == 'h30) xoff_queue_threshold = data[6:0];
         else if (address == 'h31) xoff_free_threshold = data[8:0];
+        else if (address >= 'h40 && address < 'h50) multicast_threshold[address - 'h40] = data[8:0];
         return -1;
       end
       if (is_partition_address(address)) begin
@@ -1031,12 +1128,16 @@ package etm_ref_model_pkg;
         partition = (address >> 8) & 3;
         register_number = address & 'hFF;
         if (register_number < 'h04) begin
-          share[partition][register_number] = data[8:0];
+          unicast_share[partition][register_number] = data[8:0];
           return partition * PORTS_PER_PARTITION + register_number;
         end
         if (register_number < 'h08) begin
           strict_mask[partition][register_number - 'h04] = data[7:0];
           return partition * PORTS_PER_PARTITION + register_number - 'h04;
+        end
+        if (register_number < 'h0C) begin
+          multicast_share[partition][register_number - 'h08] = data[8:0];
+          return partition * PORTS_PER_PARTITION + register_number - 'h08;
         end
         if (register_number >= 'h20 && register_number < 'h40) begin
           quantum[partition][register_number - 'h20] = data[13:0];

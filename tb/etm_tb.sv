@@ -83,6 +83,15 @@ module etm_tb;
     tx_ready <= bench.next_tx_ready;
   end
 
+  // ASSERTIONS
+  // Registers may start at random values, so the design's assertions wait until the power-on
+  // reset has reached every register.
+  initial begin
+    $assertoff;
+    repeat (8) @(posedge pins.clk);
+    $asserton;
+  end
+
   // MAIN
   initial begin
     #0.1;

@@ -71,7 +71,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 set north_west [flow_ports {enq_* rst_n scan_en test_mode}]
-set north_east [flow_ports {cfg_* fill_*}]
+set north_east [flow_ports {cfg_* fill_* admission_*}]
 set south [flow_transmit_ports 64]
 flow_check_all_ports_placed [concat $north_west clk $scan $north_east $south]
 
