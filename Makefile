@@ -192,18 +192,19 @@ $(B)/3_pdn.odb: $(B)/stamps/pdn
 	$(call TIMED,pdn) $(OPENROAD) -log $(B)/logs/pdn.log $(call script,pdn)
 
 # PLACEMENT
+hooks = $(wildcard flow/$(LEVEL)/$(1)_*.tcl)
+
 $(B)/stamps/place: $(B)/3_pdn.odb FORCE
-	$(call stamp,PLACE SCAN,flow/place.tcl flow/scan_chains.tcl flow/buffer_tree.tcl $(common) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
+	$(call stamp,PLACE SCAN,flow/place.tcl flow/scan_chains.tcl flow/buffer_tree.tcl $(call hooks,place) $(common) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
 
 $(B)/4_place.odb: $(B)/stamps/place
 	$(call TIMED,place) $(OPENROAD) -log $(B)/logs/place.log flow/place.tcl
 
 # CLOCK TREE
 late := $(common) flow/clock.tcl
-hooks = $(wildcard flow/$(LEVEL)/$(1)_*.tcl)
 
 $(B)/stamps/cts: $(B)/4_place.odb FORCE
-	$(call stamp,CTS PLACE REPAIR,flow/cts.tcl $(call hooks,cts) $(late) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
+	$(call stamp,CTS PLACE REPAIR SCAN,flow/cts.tcl flow/scan_chains.tcl $(call hooks,cts) $(late) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
 
 $(B)/5_cts.odb: $(B)/stamps/cts
 	$(call TIMED,cts) $(OPENROAD) -log $(B)/logs/cts.log flow/cts.tcl

@@ -49,17 +49,21 @@ proc flow_sink_latency {pin} {
   return $latencies
 }
 
-# Register clock pins of one clock, less clock gates, and the macros' clock pins.
+# Register clock pins of one clock, less clock gates, and the clock pins of
+# the macros that it reaches. OpenSTA counts a hardened block's clock pin
+# among the registers too, and it goes with the macros.
 proc flow_clock_sinks {clock} {
   set registers {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-    if {[string match $::env(CTS_CLOCK_GATE) [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match $::env(CTS_CLOCK_GATE) $cell] || $cell in $::env(SYNTH_BLACKBOXES)} continue
     lappend registers $pin
   }
   set macros {}
   foreach inst [flow_macros] {
     foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
-      if {[get_property $pin direction] eq "input" && [get_property $pin is_clock]} {
+      if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} continue
+      if {$clock in [lmap object [get_property $pin clocks] {get_name $object}]} {
         lappend macros $pin
       }
     }
@@ -103,19 +107,58 @@ proc flow_matches_any {name patterns} {
   return 0
 }
 
+# HARDENED BLOCKS
+# A hardened block's registers arrive its own tree's latency after its clock
+# pin. Its timing view gives the earliest and latest of them as clock tree
+# path arcs, as {early late} in ps. A view written before the block's tree
+# has none.
+proc flow_block_tree {block corner} {
+  if {![info exists ::flow_block_trees($block,$corner)]} {
+    set file [open build/$block/${block}_$corner.lib]
+    set text [read $file]
+    close $file
+    set tree {}
+    foreach side {min max} {
+      set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+      if {[regexp $pattern $text -> value]} {
+        lappend tree $value
+      }
+    }
+    if {[llength $tree] != 2} {
+      puts "$block at $corner: the view has no clock tree arcs"
+      set tree {0 0}
+    }
+    set ::flow_block_trees($block,$corner) $tree
+  }
+  return $::flow_block_trees($block,$corner)
+}
+
 # REPORT
 # Insertion and skew over every sink of each clock at each corner, and the
-# port registers against the mean of the level's own registers.
+# port registers against the mean of the level's own registers. A hardened
+# block's clock pin stands for its earliest and its latest register.
 proc flow_report_clock_tree {stage} {
   set ports [flow_port_registers]
   foreach clock [all_clocks] {
     set name [get_name $clock]
     lassign [flow_clock_sinks $name] registers macros
     set table {}
+    set block_pins {}
     foreach pin [concat $registers $macros] {
       set own [expr {[lsearch -exact $macros $pin] < 0}]
+      set pin_name [get_full_name $pin]
+      set master [get_property [get_cells -of_objects $pin] ref_name]
       dict for {corner values} [flow_sink_latency $pin] {
-        dict lappend table $corner [list [get_full_name $pin] {*}$values $own]
+        lassign $values middle late
+        if {$master ni $::env(SYNTH_BLACKBOXES)} {
+          dict lappend table $corner [list $pin_name $middle $late $own]
+          continue
+        }
+        lassign [flow_block_tree $master $corner] early_tree late_tree
+        dict lappend table $corner [list "$pin_name (first register)" [expr {$middle + $early_tree}] [expr {$late + $early_tree}] 0]
+        dict lappend table $corner [list "$pin_name (last register)" [expr {$middle + $late_tree}] [expr {$late + $late_tree}] 0]
+        dict lappend block_pins $corner $middle
+        set block_master $master
       }
     }
     dict for {corner entries} $table {
@@ -140,6 +183,11 @@ proc flow_report_clock_tree {stage} {
       }
       puts [format "%s: %s at %s, insertion %.1f ps, skew %.1f ps over %d sinks (%s to %s), mean %.1f ps" \
         $stage $name $corner $insertion $skew [llength $entries] [lindex $ordered 0 0] [lindex $ordered end 0] $mean]
+      if {[dict exists $block_pins $corner]} {
+        set pins [dict get $block_pins $corner]
+        puts [format "%s: %s at %s, %d block clock pins at %.1f to %.1f ps, their registers %.1f to %.1f ps later" \
+          $stage $name $corner [llength $pins] [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] {*}[flow_block_tree $block_master $corner]]
+      }
       puts [format "%s: %s at %s, %d port registers, %d outside %s ps of the mean, worst %+.1f ps at %s" \
         $stage $name $corner [llength $ports] $outside $::env(CTS_PORT_WINDOW) $worst $worst_pin]
     }

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/clock.tcl
+source flow/scan_chains.tcl
 set block [flow_read_db 4_place.odb]
 flow_read_libs
 flow_read_sdc
@@ -72,6 +73,9 @@ foreach pair $detached {
   lassign $pair iterm peer
   $iterm connect [$peer getNet]
 }
+
+# SCAN ORDER
+scan_reorder
 
 set_placement_padding -global -left 0 -right 0
 detailed_placement

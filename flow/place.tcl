@@ -19,6 +19,11 @@ foreach tie [list $::env(KIT_TIE_LOW) $::env(KIT_TIE_HIGH)] {
 # Every port that switches gets a buffer next to its pin. Ports that meet a
 # partition pin at the die edge keep the partition's own buffer. Scan ports
 # get theirs when the chains are stitched.
+#
+# A port that meets a partition pin takes no buffer in any stage. The two
+# pins are a micron apart, and the nearest row is in the strip above the
+# partition, so a buffer on the net, such as a hold buffer, would take it
+# 200 um up and back.
 source flow/buffer_tree.tcl
 set unbuffered {}
 foreach bterm [$block getBTerms] {
@@ -32,15 +37,14 @@ if {[llength $unbuffered]} {
   set_dont_touch $unbuffered
 }
 buffer_ports
-if {[llength $unbuffered]} {
-  unset_dont_touch $unbuffered
-}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+flow_hook place global
 
 # SCAN CHAINS
 source flow/scan_chains.tcl
+scan_stitch
 
 # BUFFER TREES
 foreach net $::env(PLACE_TREE_NETS) {
@@ -48,8 +52,13 @@ foreach net $::env(PLACE_TREE_NETS) {
 }
 
 # REPAIR
+# A level may cap the wire between repeaters (PLACE_MAX_WIRE_LENGTH, in um).
 estimate_parasitics -placement
-repair_design
+set repair_arguments {}
+if {[info exists ::env(PLACE_MAX_WIRE_LENGTH)]} {
+  lappend repair_arguments -max_wire_length $::env(PLACE_MAX_WIRE_LENGTH)
+}
+repair_design {*}$repair_arguments
 global_connect
 
 # DETAILED PLACEMENT

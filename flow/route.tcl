@@ -1,5 +1,9 @@
 source flow/common.tcl
 source flow/clock.tcl
+
+# Detailed routing takes most of the run, so it gets eight threads. Its result
+# repeats at a fixed count.
+set_thread_count 8
 set block [flow_read_db 6_grt.odb]
 flow_read_libs
 set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(ROUTE_CLOCK_LAYERS)

@@ -99,54 +99,187 @@ proc scan_connect_output {name net} {
 }
 
 # STITCH
-set block [ord::get_db_block]
-set chains {}
-foreach spec $::env(SCAN_CHAINS) {
-  lassign [split $spec :] clock bit
-  dict lappend chains $clock $bit
-}
-
-set domains {}
-foreach inst [flow_insts_of $::env(SCAN_TWIN)x*] {
-  set clock [scan_clock_port [$inst findITerm CLK]]
-  if {![dict exists $chains $clock]} {
-    error "[$inst getName] is clocked from '$clock', which has no scan chain"
-  }
-  dict lappend domains $clock $inst
-}
-
-set edge $::env(SCAN_EDGE)
-dict for {clock bits} $chains {
-  set flops [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}]
-  set count [llength $bits]
-  set length [expr {int(ceil([llength $flops] / double($count)))}]
-  if {$length > $::env(SCAN_MAX_LENGTH)} {
-    error "$clock chains of $length flops exceed $::env(SCAN_MAX_LENGTH)"
+proc scan_stitch {} {
+  set chains {}
+  foreach spec $::env(SCAN_CHAINS) {
+    lassign [split $spec :] clock bit
+    dict lappend chains $clock $bit
   }
 
-  # Stripes are dealt out in the order of the scan pins along the edge.
-  set keyed [lmap inst $flops {list [lindex [scan_coordinates $inst $edge] 0] $inst}]
-  set across [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
-  set index 0
-  foreach bit $bits {
-    set chain [scan_order [lrange $across [expr {$index * $length}] [expr {($index + 1) * $length - 1}]] $edge]
-    incr index
-    if {![llength $chain]} {
-      error "scan chain $bit of $clock is empty"
+  set domains {}
+  foreach inst [flow_insts_of $::env(SCAN_TWIN)x*] {
+    set clock [scan_clock_port [$inst findITerm CLK]]
+    if {![dict exists $chains $clock]} {
+      error "[$inst getName] is clocked from '$clock', which has no scan chain"
     }
-    if {[scan_is_first_stage [lindex $chain end]]} {
-      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    dict lappend domains $clock $inst
+  }
+
+  set edge $::env(SCAN_EDGE)
+  dict for {clock bits} $chains {
+    set flops [expr {[dict exists $domains $clock] ? [dict get $domains $clock] : {}}]
+    set count [llength $bits]
+    set length [expr {int(ceil([llength $flops] / double($count)))}]
+    if {$length > $::env(SCAN_MAX_LENGTH)} {
+      error "$clock chains of $length flops exceed $::env(SCAN_MAX_LENGTH)"
     }
-    if {[scan_is_first_stage [lindex $chain end]]} {
+
+    # Stripes are dealt out in the order of the scan pins along the edge.
+    set keyed [lmap inst $flops {list [lindex [scan_coordinates $inst $edge] 0] $inst}]
+    set across [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set index 0
+    foreach bit $bits {
+      set chain [scan_order [lrange $across [expr {$index * $length}] [expr {($index + 1) * $length - 1}]] $edge]
+      incr index
+      if {![llength $chain]} {
+        error "scan chain $bit of $clock is empty"
+      }
+      set chain [scan_last_not_first_stage $chain]
+      if {[scan_is_first_stage [lindex $chain end]]} {
+        error "scan chain $bit of $clock ends on a synchronizer"
+      }
+
+      set previous [flow_port_buffer "scan_in\[$bit\]" [[ord::get_db] findMaster [lindex $::env(KIT_BUFFER) 0]]]
+      foreach inst $chain {
+        [$inst findITerm SI] connect $previous
+        set previous [scan_output_net $inst]
+      }
+      scan_connect_output "scan_out\[$bit\]" $previous
+      puts "scan chain $bit ($clock): [llength $chain] flops"
+    }
+  }
+}
+
+# The chain turns, its last flop moving to the front, until it ends on a
+# flop that is no first stage. Synchronizer stages often stand side by side,
+# so one turn is not always enough.
+proc scan_last_not_first_stage {chain} {
+  for {set turn 0} {$turn < [llength $chain]} {incr turn} {
+    if {![scan_is_first_stage [lindex $chain end]]} break
+    set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+  }
+  return $chain
+}
+
+# REORDER AFTER THE TREE
+# The chains are stitched by location before the tree exists, so most
+# neighbours in a chain hang on different leaves of the tree, and the skew
+# between leaves took a hold buffer on a third of the hops. Once the tree is
+# built, each chain takes the flops of one leaf in a row: those behind one
+# clock gate, or on one leaf net of the free tree. Leaves keep the order in
+# which the chain first reached them, and flops within a leaf their own, so
+# the chain stays local.
+proc scan_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf [$net getName]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [scan_driver_of $net]
+    if {$driver eq ""} break
+    if {[string match $::env(CTS_CLOCK_GATE) [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inputs [lmap pin [$driver getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] != 1} break
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $leaf
+}
+
+proc scan_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The scan inputs, or the scan output's buffer, that a net reaches through
+# repeaters, and those repeaters, as {stops repeaters}.
+proc scan_stops {net output_buffer} {
+  set stops {}
+  set repeaters {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {$inst eq $output_buffer || [[$iterm getMTerm] getName] eq "SI"} {
+        lappend stops $inst
+        continue
+      }
+      set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+      set outputs [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] && [$pin getNet] ne "NULL" ? $pin : [continue]}}]
+      if {[llength $inputs] == 1 && [llength $outputs] == 1 && [$inst findITerm CLK] eq "NULL"} {
+        lappend repeaters $inst
+        lappend nets [[lindex $outputs 0] getNet]
+      }
+    }
+  }
+  return [list $stops $repeaters]
+}
+
+proc scan_reorder {} {
+  set block [ord::get_db_block]
+  foreach spec $::env(SCAN_CHAINS) {
+    lassign [split $spec :] clock bit
+    set head [[[$block findInst "scan_in\[$bit\]_port"] findITerm Y] getNet]
+    set output_buffer [$block findInst "scan_out\[$bit\]_port"]
+
+    # The chain as stitched, from the scan input's buffer to the scan output's.
+    set chain {}
+    set passed {}
+    set net $head
+    while 1 {
+      lassign [scan_stops $net $output_buffer] stops repeaters
+      lappend passed {*}$repeaters
+      if {$stops eq [list $output_buffer]} break
+      if {[llength $stops] != 1} {
+        error "scan chain $bit: [$net getName] reaches [llength $stops] scan inputs after [llength $chain] flops"
+      }
+      set inst [lindex $stops 0]
+      lappend chain $inst
+      set net [scan_output_net $inst]
+    }
+
+    set leaves {}
+    foreach inst $chain {
+      dict lappend leaves [scan_leaf $inst] $inst
+    }
+    set order [scan_last_not_first_stage [concat {*}[dict values $leaves]]]
+    if {[scan_is_first_stage [lindex $order end]]} {
       error "scan chain $bit of $clock ends on a synchronizer"
     }
 
-    set previous [flow_port_buffer "scan_in\[$bit\]" [[ord::get_db] findMaster [lindex $::env(KIT_BUFFER) 0]]]
-    foreach inst $chain {
-      [$inst findITerm SI] connect $previous
+    # Each scan input joins its new predecessor's output directly, and
+    # repeaters that carried only the old chain go.
+    set previous $head
+    foreach inst $order {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
       set previous [scan_output_net $inst]
     }
-    scan_connect_output "scan_out\[$bit\]" $previous
-    puts "scan chain $bit ($clock): [llength $chain] flops"
+    set input [lindex [lmap pin [$output_buffer getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
+    $input disconnect
+    $input connect $previous
+    set removed 0
+    foreach inst $passed {
+      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+      set net [$output getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+    }
+
+    set hops 0
+    foreach before [lrange $order 0 end-1] after [lrange $order 1 end] {
+      if {[scan_leaf $before] ne [scan_leaf $after]} {
+        incr hops
+      }
+    }
+    puts "scan chain $bit ($clock): [llength $order] flops on [dict size $leaves] leaves, $hops hops between leaves, $removed repeaters removed"
   }
 }

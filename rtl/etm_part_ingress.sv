@@ -42,17 +42,12 @@ module etm_part_ingress (
   logic drop;
   logic [3:0] port_dropped;
 
-  // Index 0 is unicast and index 1 multicast.
-  logic [1:0][3:0][8:0] share;
-  logic [1:0][3:0][8:0] occupancy;
-  logic [1:0][3:0] below;
-  logic [1:0][3:0] add;
-  logic [1:0][3:0] remove;
-  logic [1:0][3:0][8:0] occupancy_up;
-  logic [1:0][3:0][8:0] occupancy_down;
-  logic [1:0][3:0] below_up;
-  logic [1:0][3:0] below_same;
-  logic [1:0][3:0] below_down;
+  // Index {kind, port}: kind 0 is unicast and kind 1 multicast.
+  logic [7:0] below;
+  logic [7:0] port_add;
+  logic [7:0] port_remove;
+  logic [8:0] port_share [8];
+  logic [8:0] port_occupancy [8];
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -71,7 +66,7 @@ module etm_part_ingress (
   // The top sends kinds 0 and 1 only, so bit 62 tells a multicast copy from a unicast descriptor.
   assign input_port = input_descriptor.port[1:0];
   assign input_multicast = input_descriptor.kind[0];
-  assign below_share = below[input_multicast][input_port];
+  assign below_share = below[{input_multicast, input_port}];
   assign admit = input_valid && slot_ready && below_share;
   assign drop = input_valid && !admit;
   assign admit_queue = {input_port, input_descriptor.class_id};
@@ -95,44 +90,72 @@ module etm_part_ingress (
   // Each count keeps a registered flag of being below its share, so the admission decision
   // starts at flip-flops. The flag is formed for each outcome of the cycle ahead, and the
   // admission and the late bank read only select among them.
-  assign share[0] = unicast_share;
-  assign share[1] = multicast_share;
+  for (genvar k = 0; k < 2; k++) begin : g_kind
+    for (genvar p = 0; p < 4; p++) begin : g_port
+      logic [8:0] share;
+      logic [8:0] occupancy;
+      logic add;
+      logic remove;
+      logic [8:0] occupancy_up;
+      logic [8:0] occupancy_down;
+      logic below_up;
+      logic below_same;
+      logic below_down;
+      logic below_flag;
 
-  always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      for (int p = 0; p < 4; p++) begin
-        add[k][p] = admit && input_multicast == 1'(k) && input_port == 2'(p);
-        remove[k][p] = release_valid && release_multicast == 1'(k) && release_port == 2'(p);
-        occupancy_up[k][p] = occupancy[k][p] + 9'd1;
-        occupancy_down[k][p] = occupancy[k][p] - 9'd1;
-        below_up[k][p] = occupancy_up[k][p] < share[k][p];
-        below_same[k][p] = occupancy[k][p] < share[k][p];
-        below_down[k][p] = occupancy_down[k][p] < share[k][p];
-      end
-    end
-  end
+      assign share = (k == 0) ? unicast_share[p] : multicast_share[p];
+      assign add = admit && input_multicast == 1'(k) && input_port == 2'(p);
+      assign remove = release_valid && release_multicast == 1'(k) && release_port == 2'(p);
+      assign occupancy_up = occupancy + 9'd1;
+      assign occupancy_down = occupancy - 9'd1;
+      assign below_up = occupancy_up < share;
+      assign below_same = occupancy < share;
+      assign below_down = occupancy_down < share;
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      for (int p = 0; p < 4; p++) begin
+      always_ff @(posedge clk) begin
         if (!rst_n) begin
-          occupancy[k][p] <= 9'd0;
-          below[k][p] <= 1'b0;
-        end else if (add[k][p] && !remove[k][p]) begin
-          occupancy[k][p] <= occupancy_up[k][p];
-          below[k][p] <= below_up[k][p];
-        end else if (remove[k][p] && !add[k][p]) begin
-          occupancy[k][p] <= occupancy_down[k][p];
-          below[k][p] <= below_down[k][p];
+          occupancy <= 9'd0;
+          below_flag <= 1'b0;
+        end else if (add && !remove) begin
+          occupancy <= occupancy_up;
+          below_flag <= below_up;
+        end else if (remove && !add) begin
+          occupancy <= occupancy_down;
+          below_flag <= below_down;
         end else begin
-          below[k][p] <= below_same[k][p];
+          below_flag <= below_same;
         end
       end
+
+      assign below[4*k + p] = below_flag;
+      if (k == 0) begin : g_unicast
+        assign unicast_occupancy[p] = occupancy;
+      end else begin : g_multicast
+        assign multicast_occupancy[p] = occupancy;
+      end
+
+      assign port_add[4*k + p] = add;
+      assign port_remove[4*k + p] = remove;
+      assign port_share[4*k + p] = share;
+      assign port_occupancy[4*k + p] = occupancy;
     end
   end
 
-  assign unicast_occupancy = occupancy[0];
-  assign multicast_occupancy = occupancy[1];
+  // CHECKS
+  // The checks read the counts through the module's arrays, because Verilator's $past mixed up the
+  // same-named signals of the generate blocks.
+  for (genvar index = 0; index < 8; index++) begin : g_check
+    occupancy_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+      port_occupancy[index] <= 9'd256);
+    release_needs_occupancy: assert property (@(posedge clk) disable iff (!rst_n)
+      !port_remove[index] || port_occupancy[index] != 9'd0);
+    below_flag_matches: assert property (@(posedge clk) disable iff (!rst_n)
+      !$past(rst_n) || below[index] == (port_occupancy[index] < $past(port_share[index])));
+
+    // An admission never takes a count past the share that was in force when its flag was formed.
+    admitted_within_share: assert property (@(posedge clk) disable iff (!rst_n)
+      !(port_add[index] && $past(rst_n)) || port_occupancy[index] < $past(port_share[index]));
+  end
 
   // DROPS
   // A drop is counted one cycle later, which keeps the admission decision out of the
@@ -146,22 +169,6 @@ module etm_part_ingress (
         port_dropped[p] <= drop && input_port == 2'(p);
         drops[p] <= drops[p] + 32'(port_dropped[p]);
       end
-    end
-  end
-
-  // CHECKS
-  for (genvar k = 0; k < 2; k++) begin : g_kind
-    for (genvar p = 0; p < 4; p++) begin : g_check
-      occupancy_in_range: assert property (@(posedge clk) disable iff (!rst_n)
-        occupancy[k][p] <= 9'd256);
-      release_needs_occupancy: assert property (@(posedge clk) disable iff (!rst_n)
-        !remove[k][p] || occupancy[k][p] != 9'd0);
-      below_flag_matches: assert property (@(posedge clk) disable iff (!rst_n)
-        !$past(rst_n) || below[k][p] == (occupancy[k][p] < $past(share[k][p])));
-
-      // An admission never takes a count past the share that was in force when its flag was formed.
-      admitted_within_share: assert property (@(posedge clk) disable iff (!rst_n)
-        !(add[k][p] && $past(rst_n)) || occupancy[k][p] < $past(share[k][p]));
     end
   end
 

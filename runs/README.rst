@@ -60,6 +60,36 @@ A record of each run that decided something is beside this table.
      - not routed
      - 5,101
      - partition_clock_route.rst
+   * - P4
+     - etm_partition
+     - placement
+     - +26.6
+     - 0
+     - -3.4
+     - not routed
+     - not routed
+     - 4,573
+     - partition_route.rst
+   * - P4
+     - etm_partition
+     - clock tree
+     - +4.4
+     - 0
+     - +7.4
+     - not routed
+     - not routed
+     - 4,937
+     - partition_route.rst
+   * - P4
+     - etm_partition
+     - global route
+     - +0.5
+     - 0
+     - +9.0
+     - 0
+     - not routed
+     - 4,939
+     - partition_route.rst
    * - T1
      - etm_top
      - placement

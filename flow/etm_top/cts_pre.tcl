@@ -1,3 +1,15 @@
+# PARTITION PORT NETS
+# Ports that meet a partition pin at the die edge take no repair buffer,
+# because the nearest row is in the strip above the partition. The flag
+# does not survive from placement, so each repairing stage sets it again.
+foreach pattern $::env(PLACE_UNBUFFERED_PORTS) {
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      [$bterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 # CLOCK TRUNK
 # An H-tree of placed buffers carries clk from its pin at the middle of the
 # north edge to the four partition clock pins: a drop on M7 to a root buffer
@@ -21,7 +33,9 @@ proc trunk_buffer {name master x y input} {
   set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # The net takes a name of its own, because a SPEF reader takes a node of
+  # a net named like an instance for a pin of that instance.
+  set output [odb::dbNet_create $block ${name}_output]
   $output setSigType CLOCK
   foreach iterm [$buffer getITerms] {
     if {[$iterm isInputSignal]} {

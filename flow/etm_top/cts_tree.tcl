@@ -1,18 +1,16 @@
 # TAP DELAYS
-# A partition's registers sit the partition's own insertion below its clock
-# pin, so the top's registers and SRAMs must arrive that much later than the
+# A partition's registers arrive its own tree's latency after its clock pin,
+# so the top's registers and SRAMs must arrive that much later than the
 # partition pins. The SRAMs count with the registers of the tap that they
-# hang on. Until the partition views come from a partition with its own
-# tree, the planned 300 ps stands in for that insertion. Each half of the
-# trunk gets a chain of buffers ahead of its taps for the bulk of the delay,
-# and each tap a few more for the rest. Arrivals are taken at the slow corner,
-# midway between early and late.
-set partition_insertion 300
-if {[info exists ::env(CTS_PARTITION_INSERTION)]} {
-  set partition_insertion $::env(CTS_PARTITION_INSERTION)
-}
+# hang on. The partition's views fold that latency into their arcs, so it
+# comes in as a figure, the partition's own mean at the corner where the top
+# is balanced (CTS_PARTITION_LATENCY at CTS_BALANCE_CORNER). Each half of
+# the trunk gets a chain of buffers ahead of its taps for the bulk of the
+# delay, and each tap a few more for the rest. Arrivals are taken midway
+# between early and late.
+set partition_latency $::env(CTS_PARTITION_LATENCY)
+set balance_corner $::env(CTS_BALANCE_CORNER)
 set delay_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
-set slow_corner [lindex $::env(KIT_CORNERS) 0]
 
 proc tree_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -42,16 +40,20 @@ proc tree_sinks {net} {
 }
 
 # Arrivals are read from the timer's paths, which a slack query brings up to
-# date. Parasitics are estimated once after each change to the tree and never
-# in between, because insert_buffer stopped with EST-0104 after repeated
-# estimates of an unchanged netlist.
+# date, on at most about 200 of a tap's sinks. Parasitics are estimated once
+# after each change to the tree and never in between, because insert_buffer
+# stopped with EST-0104 after repeated estimates of an unchanged netlist.
 proc tree_mean_arrival {iterms} {
   sta::worst_slack_cmd max
+  set stride [expr {max(1, [llength $iterms] / 200)}]
   set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [lindex [dict get [flow_sink_latency [tree_sta_pin $iterm]] $::slow_corner] 0]}]
+  set count 0
+  for {set index 0} {$index < [llength $iterms]} {incr index $stride} {
+    set latency [flow_sink_latency [tree_sta_pin [lindex $iterms $index]]]
+    set total [expr {$total + [lindex [dict get $latency $::balance_corner] 0]}]
+    incr count
   }
-  return [expr {$total / [llength $iterms]}]
+  return [expr {$total / $count}]
 }
 
 proc tree_driver {net} {
@@ -86,13 +88,15 @@ proc tree_delay {name inputs sinks target} {
   set count 0
   while {$arrival < $target} {
     set buffer [insert_buffer -buffer_cell [lindex $::delay_masters 0] \
-      -load_pins [lmap iterm $inputs {tree_sta_pin $iterm}] -buffer_name ${name}_delay_ -net_name ${name}_delay_]
+      -load_pins [lmap iterm $inputs {tree_sta_pin $iterm}] -buffer_name ${name}_delay_ -net_name ${name}_delayed_]
     set buffer [$block findInst [get_full_name $buffer]]
     [[$buffer findITerm Y] getNet] setSigType CLOCK
     set best ""
     set best_error [expr {$target - $arrival}]
     foreach master $::delay_masters {
-      $buffer swapMaster [[ord::get_db] findMaster $master]
+      if {$master ne [[$buffer getMaster] getName]} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+      }
       estimate_parasitics -placement
       set later [tree_mean_arrival $sinks]
       if {abs($later - $target) < $best_error} {
@@ -107,8 +111,10 @@ proc tree_delay {name inputs sinks target} {
       estimate_parasitics -placement
       break
     }
-    $buffer swapMaster [[ord::get_db] findMaster $best]
-    estimate_parasitics -placement
+    if {$best ne [[$buffer getMaster] getName]} {
+      $buffer swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -placement
+    }
     set inputs [list [$buffer findITerm A]]
     set arrival $best_arrival
     incr count
@@ -117,13 +123,15 @@ proc tree_delay {name inputs sinks target} {
 }
 
 set partition_pins [lmap inst [flow_insts_of $::env(FLOOR_PARTITION)] {$inst findITerm clk}]
-set target [expr {[tree_mean_arrival $partition_pins] + $partition_insertion}]
+proc tree_target {} {
+  return [expr {[tree_mean_arrival $::partition_pins] + $::partition_latency}]
+}
 
-# HALF CHAINS AND TAPS
-# A chain brings the half's latest tap to the target, and each tap's own
-# buffers the others.
+# HALF CHAINS
+# A chain brings the half's latest tap to the target.
+set half_taps {}
 foreach side {west east} {
-  set half [$block findNet clock_trunk_$side]
+  set half [$block findNet clock_trunk_${side}_output]
   set taps {}
   set inputs {}
   foreach iterm [$half getITerms] {
@@ -135,10 +143,44 @@ foreach side {west east} {
   }
   set sinks [concat {*}[lmap tap $taps {tree_sinks $tap}]]
   set latest [tcl::mathfunc::max {*}[lmap tap $taps {tree_mean_arrival [tree_sinks $tap]}]]
-  tree_delay clock_top_$side $inputs $sinks [expr {$target - $latest + [tree_mean_arrival $sinks]}]
-  foreach tap $taps {
-    tree_delay [$tap getName] [list [[tree_driver $tap] findITerm A]] [tree_sinks $tap] $target
+  tree_delay clock_top_$side $inputs $sinks [expr {[tree_target] - $latest + [tree_mean_arrival $sinks]}]
+  lappend half_taps {*}$taps
+}
+
+# SRAMS
+# The stage hangs each SRAM on the leaf of the register that stood nearest to
+# it, where the SRAM's pin and wire would make the whole leaf late. Each SRAM
+# gets a buffer of its own instead, fed from the leaf buffer's input, so that
+# it lands level with that leaf's registers.
+foreach inst [flow_macros] {
+  if {[string match $::env(FLOOR_PARTITION) [[$inst getMaster] getName]]} continue
+  set leaves [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [sta::is_clock [tree_sta_pin $iterm]]} {
+      dict lappend leaves $net $iterm
+    }
   }
+  dict for {leaf pins} $leaves {
+    set driver [tree_driver $leaf]
+    if {$driver eq ""} {
+      error "[$inst getName] hangs on a clock net without a driver"
+    }
+    set buffer [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins [lmap iterm $pins {tree_sta_pin $iterm}] \
+      -buffer_name clock_sram_ -net_name clock_sram_output_]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    estimate_parasitics -placement
+    puts "cts: [$inst getName] on a clock buffer of its own"
+  }
+}
+
+# TAPS
+# Each tap's own buffers bring it up to the target.
+foreach tap $half_taps {
+  tree_delay [[tree_driver $tap] getName] [list [[tree_driver $tap] findITerm A]] [tree_sinks $tap] [tree_target]
 }
 
 # The port budgets count from the mean arrival, which the delays have moved.

@@ -45,18 +45,6 @@ foreach partition $partitions {
   incr index
 }
 
-# Channels and the side margins hold no cells.
-set previous $core_x
-foreach partition [concat $partitions {{}}] {
-  set east [expr {$partition eq "" ? [flow_um [$core xMax]] : [flow_um [[$partition getBBox] xMin]]}]
-  if {$east > $previous} {
-    create_blockage -region [list $previous $core_y $east [expr {$core_y + $partition_height}]]
-  }
-  if {$partition ne ""} {
-    set previous [flow_um [[$partition getBBox] xMax]]
-  }
-}
-
 # SRAMS
 # The chain table and the replication queue flank the walker at the middle
 # of the north edge, and the head banks, outside the chain-read loop, are
@@ -100,6 +88,90 @@ foreach head $heads share $::env(FLOOR_HEAD_POSITIONS) {
 }
 flow_check_macros
 
+# STEER FENCES
+# Synthesis flattens the top, so only registers and clock gates keep their
+# unit's name. A gate joins a unit when every load of its outputs is already
+# in that unit, which takes in the write selects and read multiplexers of the
+# staging FIFOs but leaves shared logic free.
+proc floor_unit_members {pattern} {
+  set members {}
+  set member [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend members $inst
+      dict set member $inst 1
+    }
+  }
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    foreach iterm [[lindex $members $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} continue
+        set driver [$candidate getInst]
+        set master [$driver getMaster]
+        if {[dict exists $member $driver] || [$master isBlock] || [$master isSequential]} continue
+        if {[floor_loads_inside $driver $member]} {
+          lappend members $driver
+          dict set member $driver 1
+        }
+      }
+    }
+  }
+  return $members
+}
+
+proc floor_loads_inside {inst member} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![dict exists $member [$load getInst]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Each steer unit stands in a fence right above its partition, from the
+# partition's edge up to the SRAMs' halo, so that its enqueue link reaches
+# the partition's enq_ pins straight down. The columns over the channels stay
+# free for the logic that feeds the cfg_ and fill_ pins. The fences hold in
+# global placement only (see place_global.tcl).
+set fence_inset 3
+set sram_bottom [tcl::mathfunc::min {*}[lmap inst [concat $heads $chain_table $queue] {flow_um [[$inst getBBox] yMin]}]]
+set fence_top [expr {$sram_bottom - $::env(FLOOR_HALO)}]
+set index 0
+foreach partition $partitions {
+  set box [$partition getBBox]
+  set x_min [expr {[flow_um [$box xMin]] + $fence_inset}]
+  set x_max [expr {[flow_um [$box xMax]] - $fence_inset}]
+  set y_min [flow_um [$box yMax]]
+  set members [floor_unit_members "gen_steer\\\[$index\\\].u_steer.*"]
+  if {![llength $members]} {
+    error "no cells of steer unit $index"
+  }
+  set region [odb::dbRegion_create $block steer_$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [flow_dbu $x_min] [flow_dbu $y_min] [flow_dbu $x_max] [flow_dbu $fence_top]
+  set group [odb::dbGroup_create $region steer_$index]
+  set area 0.0
+  foreach inst $members {
+    $group addInst $inst
+    set cell [$inst getMaster]
+    set area [expr {$area + [flow_um [$cell getWidth]] * [flow_um [$cell getHeight]]}]
+  }
+  puts [format "floorplan: steer %d fence %.1f to %.1f by %.1f to %.1f um, %d cells, %.0f%% full" $index \
+    $x_min $x_max $y_min $fence_top [llength $members] [expr {100 * $area / (($x_max - $x_min) * ($fence_top - $y_min))}]]
+  incr index
+}
+
 # PINS
 # Fabric link west and credits and flow control east of clk, at the middle of
 # the north edge. Each transmit pin stands right below its partition's pin.
@@ -110,13 +182,32 @@ set west [flow_ports {tod_clk rst_n tod_rst_n scan_en test_mode scan_in* scan_ou
 set south [flow_transmit_ports 64]
 flow_check_all_ports_placed [concat $north_west clk $north_east $west $south]
 
+# The partitions' scan ports run along the strip to the west edge, the far
+# partition's across the whole die, so they take the bottom of the edge,
+# level with the partitions' pins, the far partition's lowest.
+set partition_scan {}
+foreach name $west {
+  set net [[$block findBTerm $name] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $master} {
+      lappend partition_scan [list [[$iterm getBBox] xMin] $name]
+    }
+  }
+}
+set partition_scan [lmap entry [lsort -integer -decreasing -index 0 $partition_scan] {lindex $entry 1}]
+set west [lmap name $west {expr {$name in $partition_scan ? [continue] : $name}}]
+
 set layer $::env(FLOOR_PIN_LAYER)
 set reach $::env(FLOOR_NORTH_PIN_REACH)
 set die_top [flow_um [[$block getDieArea] yMax]]
 flow_place_pin clk $layer $centre_x $die_top
 flow_place_pin_row $north_west $layer [expr {$centre_x - $reach}] [expr {$centre_x - 1}] $die_top
 flow_place_pin_row $north_east $layer [expr {$centre_x + 1}] [expr {$centre_x + $reach}] $die_top
-flow_place_pin_column $west $::env(FLOOR_SIDE_PIN_LAYER) 0 [expr {$core_y + $partition_height + 2}] [expr {$top_y - 2}]
+set west_y [expr {$core_y + $partition_height + 1}]
+set split_y [expr {$west_y + 0.5 * [llength $partition_scan]}]
+flow_place_pin_column $partition_scan $::env(FLOOR_SIDE_PIN_LAYER) 0 $west_y $split_y
+flow_place_pin_column $west $::env(FLOOR_SIDE_PIN_LAYER) 0 [expr {$split_y + 1}] [expr {$top_y - 2}]
 
 foreach name $south {
   set net [[$block findBTerm $name] getNet]
@@ -137,6 +228,16 @@ foreach name $south {
 # Rows in the channels and side margins are narrower than the minimum and go.
 tapcell -distance $::env(FLOOR_TAP_DISTANCE) -tapcell_master $::env(KIT_TAP) -endcap_master $::env(KIT_TAP) \
   -halo_width_x $::env(FLOOR_HALO) -halo_width_y $::env(FLOOR_HALO) -row_min_width $::env(FLOOR_ROW_MIN)
+
+# With no rows left beside the partitions, the channels and side margins hold
+# no cells. They take no placement blockage, because the placer counts every
+# blockage against each fence's area and then diverges.
+set partition_top [flow_dbu [expr {$core_y + $partition_height}]]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] < $partition_top} {
+    error "row [$row getName] is left in a channel or side margin"
+  }
+}
 
 flow_report_utilization floorplan
 flow_write_db 2_floorplan.odb

@@ -7,10 +7,10 @@ export SCAN_CHAINS := clk:0 clk:1 clk:2 clk:3
 export SCAN_EDGE := north
 
 # FLOORPLAN
-# Cell area grew 10% from the scan netlist to global routing in the first
-# routed run, against the 16% that the plan assumed.
+# Cell area grows 7% from the scan netlist to global routing, against the 16%
+# that the plan assumed, since the chains are reordered along the clock tree.
 export FLOOR_UTILIZATION := 0.54
-export FLOOR_GROWTH := 1.10
+export FLOOR_GROWTH := 1.07
 export FLOOR_ASPECT := 0.885
 export FLOOR_MARGIN := 1.08
 export FLOOR_BANK := fakeregfile_64x64
@@ -40,11 +40,16 @@ export CTS_CONTROL_PORTS := clk rst_n scan_en test_mode scan_in* scan_out*
 
 # ROUTING
 # Signals route M2 to M6, since M1 carries the cells' pins and rails. M6 also
-# holds the supply pins, where the top's mesh lands.
+# holds the supply pins, where the top's mesh lands. With a flat 0.25 the
+# global router put 30% of the wire on M2, where 7,200 of the 11,000 markers
+# after the first pass of detailed routing stood, while M4 to M6 were 7 to
+# 17% used. M2 and M3 hold back more capacity for pin access.
 export ROUTE_LAYERS := M2-M6
 export ROUTE_CLOCK_LAYERS := M4-M6
-export GRT_ADJUSTMENTS := M2-M6 0.25
+export GRT_ADJUSTMENTS := M2 0.5 M3 0.4 M4-M6 0.15
 
 # ABSTRACT
-# The top starts from the placed partition until the partition has a tree.
-export ABSTRACT_SOURCE := 4_place
+# Views come from the routed and extracted partition. A view from an earlier
+# stage gives the top a clock latency that the routed partition does not
+# have, and hold at the top is then judged against the wrong arrival.
+export ABSTRACT_SOURCE := final

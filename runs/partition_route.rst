@@ -1,0 +1,101 @@
+Partition detailed route
+========================
+
+Run P4 took the partition from synthesis through detailed routing with four changes to the flow of P3.
+It ran on the RTL of commit 5775468, before the credit and multicast-space accounting, so its cell counts are those of that RTL.
+
+- The scan chains are reordered after the tree, so that neighbours in a chain hang on one leaf (scan_reorder).
+- The core is sized for 7% of growth from the scan netlist to routing, in place of 16%.
+- Global routing holds back 50% of M2, 40% of M3 and 15% of M4 to M6, in place of a flat 25%.
+- The partition's views are written from the routed and extracted partition, one corner a session, in place of the placed one.
+
+Synthesis gave 31,096 cells and 4,627 um2 of scan netlist, so the core came out at 111.24 x 98.28 um.
+
+Clock tree and hold repair
+--------------------------
+
+In P3 the chains were stitched by location before the tree existed, and hold repair after the tree took about 2,500 buffers.
+With the chains reordered by leaf, the tree step reads::
+
+   scan chain 0 (clk): 1456 flops on 189 leaves, 188 hops between leaves, 0 repeaters removed
+   [INFO RSZ-0046] Found 346 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 568 hold buffers.
+   cts: clk at SS, insertion 278.9 ps, skew 49.5 ps over 5833 sinks, mean 230.0 ps
+   cts: setup WNS 4.4 ps, TNS 0.0 ps at SS, hold WNS 7.4 ps at FF
+
+The tree and repair added 1,950 cells (1,368 clock buffers and 568 hold buffers), against 3,900 in P3.
+The scan shift simulation passes on all four chains of the globally routed database, each pattern out after exactly its chain's length.
+Hold repair stops short of its 10 ps margin (RSZ-0064) at 7.4 ps, which is still inside the 8 ps hold uncertainty of the SDC.
+
+Global route
+------------
+
+Global routing had no overflow on any layer::
+
+   grt: clk at SS, insertion 285.9 ps, skew 46.4 ps over 5833 sinks, mean 238.2 ps
+   grt: clk at SS, 389 port registers, 0 outside 45 ps of the mean, worst +7.6 ps
+   grt: setup WNS 0.5 ps, TNS 0.0 ps at SS, hold WNS 9.0 ps at FF
+
+The worst path runs from the dequeue stage's queue register through two placement buffers (fanout 33 and 58) into a deficit counter of the scheduler.
+Utilization is 53.7% at global route, inside the routed window of 52 to 56%, so the 7% growth held to this stage.
+
+To judge the layer adjustments we routed the same clock-tree database a second time with a flat 25% (run P4f).
+Both global routes left no overflow and about 250,000 um of wire, but the flat setting put a third of the wire on M2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Adjustment
+     - Wire on M2
+     - Wire on M3
+     - Wire on M4 to M6
+     - WNS after repair (ps)
+     - Markers at 80% of the first pass
+     - Time to 80% of the first pass
+   * - P4
+     - M2 0.5, M3 0.4, M4 to M6 0.15
+     - 24%
+     - 38%
+     - 36%
+     - +0.5
+     - 4,851
+     - 32 min
+   * - P4f
+     - M2 to M6 0.25
+     - 32%
+     - 43%
+     - 23%
+     - +1.2
+     - 6,069
+     - 40 min
+
+We stopped P4f at that point to free its cores, so the comparison rests on the first pass alone.
+
+A third run (P4d) placed the cells at a target density of 0.55 in place of 0.62, to spread them into the empty corners south of the banks.
+It gave 9% more wire on M2 (51,087 um against 46,343 um), M2 at 52.5% of its capacity against 47.7%, and hold at FF of +2.2 ps against +9.0 ps, so we kept 0.62 and did not route it in detail.
+
+Detailed route
+--------------
+
+The first pass of P4 ended with 9,591 markers, 6,139 of them on M2 and 3,078 of those end-of-line keep-outs::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Recheck              3   1850      0   1251      0    303      0     53      0      6
+   Short                0    585     15    142      7    109     13     45      3     14
+   eolKeepOut           0   3078      0    215      0    194      0     12      0      3
+
+P3's first pass had left 11,000, with 7,200 on M2.
+The second pass brought P4 to 1,145 markers.
+The passes were slow, 56 and 69 minutes at 4 threads while the machine was loaded well beyond its cores. Most markers stand on M2, where the router reaches the cells' pins.
+
+The views script was tried on the globally routed database, one corner a session, and the fast view has the fast clock-to-output (tx_valid[0] at 251 ps at FF, 308 ps at TT and 412 ps at SS).
+
+What went unchecked
+-------------------
+
+The third pass of detailed routing had not ended after 45 minutes, so this record has no routed figures yet.
+Fill, GDS, extraction, the views from the routed partition and the sign-off run wait for it.
+The timing figures above are the flow's own, with global-route parasitics, and not sign-off figures.
+Of sign-off only lock, design, bench, coverage, mutants and size have run on this RTL, and all but lock passed (lock has no locked copy to compare in this checkout).
+The project's floorplan, scan shift, SLVT share and withdrawn-macro checks passed on the globally routed database, not yet on a routed one.
