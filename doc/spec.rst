@@ -371,6 +371,7 @@ Sizing for 54% after routing at the middle of that range gives
 which we round to 104 x 92 um (9,568 um2).
 Over the whole growth range this core reaches 50 to 56%, so it holds 54% only up to 17% growth.
 We redraw it once the first routed partition gives the real growth.
+The runs through global routing measured 6.7 to 7.9% from the scan netlist (run record "Partition detailed route"), so the flow now sizes the core for 7% of growth, which gives 112.32 x 99.36 um for the current netlist and 54.3% at global routing.
 
 The four banks stand as two facing pairs in the centre, each pair two banks one above the other.
 The kit macro has its pins on its west edge, so the west pair is flipped (FN) and the pins of all four banks face the channel between the pairs.

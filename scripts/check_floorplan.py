@@ -9,7 +9,9 @@ import odb
 # TARGETS
 PARTITION_UTILIZATION = 0.54
 ROUTED_WINDOW = (0.52, 0.56)
-GROWTH_TO_ROUTING = (1.08, 1.24)
+# Cell area grew 6.7 to 7.9% from placement to global routing in our partition runs, and up to 24% on
+# such blocks where timing was missed.
+GROWTH_TO_ROUTING = (1.06, 1.24)
 MACRO_HALO_UM = 2.0
 BANK_CHANNEL_UM = 20.0
 PARTITION_CHANNEL_UM = 12.0
@@ -128,7 +130,7 @@ def check_utilization(report, block, level, stage, macros, cells):
     if level != "etm_partition" or stage == "floorplan":
         return
     if stage == "placed":
-        # Cells grow 8 to 24% from placement to routing and the macros don't, so the placed figure sits below the target.
+        # Cells grow 6 to 24% from placement to routing and the macros don't, so the placed figure sits below the target.
         share = macro_area / core
         low, high = ((PARTITION_UTILIZATION - share) / growth + share for growth in reversed(GROWTH_TO_ROUTING))
     else:
