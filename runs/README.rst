@@ -90,6 +90,46 @@ A record of each run that decided something is beside this table.
      - not routed
      - 4,939
      - partition_route.rst
+   * - P5
+     - etm_partition
+     - placement
+     - +26.3
+     - 0
+     - -1.8
+     - not routed
+     - not routed
+     - 4,746
+     - partition_route.rst
+   * - P5
+     - etm_partition
+     - clock tree
+     - +4.0
+     - 0
+     - +9.0
+     - not routed
+     - not routed
+     - 5,119
+     - partition_route.rst
+   * - P5
+     - etm_partition
+     - global route
+     - +1.6
+     - 0
+     - +8.9
+     - 0
+     - not routed
+     - 5,120
+     - partition_route.rst
+   * - P5
+     - etm_partition
+     - detailed route (running)
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 23 markers, iterating
+     - 5,120
+     - partition_route.rst
    * - T1
      - etm_top
      - placement
@@ -110,6 +150,47 @@ A record of each run that decided something is beside this table.
      - not routed
      - 3,416
      - top_placement.rst
+   * - T3
+     - etm_top
+     - placement
+     - -32.6
+     - -50.4
+     - -8.1
+     - not routed
+     - not routed
+     - not recorded
+     - top_clock.rst
+   * - T6
+     - etm_top
+     - clock tree
+     - +2.3
+     - 0
+     - +9.2
+     - not routed
+     - not routed
+     - not recorded
+     - top_clock.rst
+   * - T9
+     - etm_top
+     - global route
+     - -18.5
+     - -84.1
+     - +9.9
+     - 0
+     - not routed
+     - not recorded
+     - top_clock.rst
+   * - T10
+     - etm_top
+     - global route (scratch)
+     - +2.3
+     - 0
+     - -12.3
+     - 0
+     - not routed
+     - not recorded
+     - top_clock.rst
 
 P1 ran at TX_SKID_DEPTH 4 and P2 at 2 (see skid_depth.rst).
+P1 to P4 and T1 to T10 ran on RTL before the freeze at commit c3d7def, and P5 on the frozen RTL.
 The top's area counts its own cells only.

@@ -91,11 +91,62 @@ The passes were slow, 56 and 69 minutes at 4 threads while the machine was loade
 
 The views script was tried on the globally routed database, one corner a session, and the fast view has the fast clock-to-output (tx_valid[0] at 251 ps at FF, 308 ps at TT and 412 ps at SS).
 
+Run P5, the frozen RTL
+----------------------
+
+Run P5 took the RTL of commit c3d7def, with the per-port accounting and the new fill and admission ports, through the same flow, with detailed routing on eight threads.
+Synthesis gave 31,762 cells and 4,746 um2 of scan netlist, so the core stayed at 112.32 x 99.36 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells
+     - Cell area (um2)
+     - Utilization
+     - WNS at SS (ps)
+     - Hold at FF (ps)
+     - Runtime
+   * - placement
+     - 31,282
+     - 4,745.8
+     - 50.9%
+     - +26.3
+     - -1.8
+     - 171 s
+   * - clock tree
+     - 33,309
+     - 5,118.9
+     - 54.3%
+     - +4.0
+     - +9.0
+     - 119 s
+   * - global route
+     - 33,327
+     - 5,120.3
+     - 54.3%
+     - +1.6
+     - +8.9
+     - 169 s
+
+At global route the tree reads::
+
+   grt: clk at SS, insertion 285.9 ps, skew 60.3 ps over 5957 sinks, mean 234.3 ps
+   grt: clk at SS, 389 port registers, 0 outside 45 ps of the mean, worst +8.3 ps
+   grt: setup WNS 1.6 ps, TNS 0.0 ps at SS, hold WNS 8.9 ps at FF
+
+Global routing had no overflow, with M2 at 48.4% and M3 at 45.7% of their capacity after the adjustments.
+Cell area grew 7.9% from the scan netlist to global routing, and utilization is 54.3%, inside the routed window of 52 to 56%.
+
+Detailed routing on eight threads left 10,508 markers after the first pass, then 1,317, 886 and 53, each of the first three passes taking 14 to 20 minutes.
+The router's later iterations brought them to 23, where they stood through several further iterations of about 10 minutes each.
+The router prints no breakdown of those 23 by layer or kind until it ends, so their cause is not known yet.
+
 What went unchecked
 -------------------
 
-The third pass of detailed routing had not ended after 45 minutes, so this record has no routed figures yet.
-Fill, GDS, extraction, the views from the routed partition and the sign-off run wait for it.
+P4's detailed route was stopped in its third pass, when its make was ended by a command meant for another run, so it has no routed figures.
+P5 had not finished detailed routing when this record was written, so fill, GDS, extraction, the views from the routed partition and the sign-off run wait for it.
 The timing figures above are the flow's own, with global-route parasitics, and not sign-off figures.
-Of sign-off only lock, design, bench, coverage, mutants and size have run on this RTL, and all but lock passed (lock has no locked copy to compare in this checkout).
-The project's floorplan, scan shift, SLVT share and withdrawn-macro checks passed on the globally routed database, not yet on a routed one.
+On P4's RTL, sign-off's lock, design, bench, coverage, mutants and size checks passed, and the project's floorplan, scan shift, SLVT share and withdrawn-macro checks passed on the globally routed database, not yet on a routed one.
+On P5's RTL the bench, coverage and mutants pass at both levels, and CI runs the floorplan and withdrawn-macro checks on its placed database.

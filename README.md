@@ -7,49 +7,52 @@ It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, a
 ![Top level after placement](runs/images/etm_top_place.png)
 
 The design is **not signed off**.
-Both levels are placed on their floorplans at 1.111 ns, and the partition has its clock tree and global route; detailed routing, GDS and the full sign-off runs are not done yet.
-Placement figures below come from commit `7b9d0f0`, clock-tree and global-route figures from the flow scripts of the latest commit, as recorded in runs/.
+The RTL is frozen at commit `c3d7def`: both levels pass the bench, coverage and mutants, and after this commit an RTL change needs a reason from a report, a review or a failing test.
+The partition of that RTL has been taken through placement, its clock tree, global routing and detailed routing (run P5); the top has its clock trunk and global route on the previous RTL (runs T3 to T10).
+Fill, GDS, the partition's views from its routed database, the top's detailed route and the full sign-off runs are not done yet.
+Bench figures come from commit `c3d7def`; flow figures come from the runs named in the table, recorded in runs/.
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | placed WNS +17.3 ps (partition), -25.1 ps (top) | placement, ideal clocks (runs/ P2, T2) |
+| Core clock | 900 MHz (1.111 ns) at SS | partition WNS +1.6 ps at global route; top -18.5 ps at global route (previous RTL) | runs P5, T9 (flow's own timing, global-route parasitics) |
 | Unicast fabric input to scheduler-eligible | at most 8 cycles | 5 | bench, `+test=latency` |
 | Grant to transmit output | at most 7 cycles | 4 | bench, `+test=latency` |
 | Dequeue rate under sustained load | 1.0 per cycle per partition | 1.000 | bench, `+test=workload` |
-| Partition size (estimate) | 24,000 cells | 31,769 cells at synthesis | runs/skid_depth.rst |
-| Top size (estimate) | 17,000 cells of its own | 19,537 cells at synthesis | flow synthesis report |
+| Partition size (estimate) | 24,000 cells | 31,762 cells at synthesis | run P5 |
+| Top size (estimate) | 17,000 cells of its own | 27,578 cells at synthesis | flow synthesis of commit `9043761` |
 | TX_SKID_DEPTH | 2 to 6, planned 4 | 2 | runs/skid_depth.rst |
-| Partition utilization | 54% after routing | 51.5% at global route (core 115.6 x 101.5 um); the core has since been resized for the measured 10% growth | runs/partition_clock_route.rst |
-| Channels between partitions | at most 12 um, no cells | 9.7 to 10.2 um | scripts/check_floorplan.py |
-| Scan chains | at most about 1,600 flops | 1,456 (partition), 1,305 and 35 (top) | scripts/check_floorplan.py |
-| SLVT share | at most 32% of cells | 0% (LVT only so far) | placement |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | 287 ps in the partition at SS; top trunk not built | partition global route (runs/partition_clock_route.rst) |
-| Clock skew | 80 ps per partition, 100 ps across | 57.5 ps in the partition at SS; across the hierarchy not built | partition global route |
-| Port registers around the mean arrival | within 45 ps | within 9.2 ps (partition) | partition clock tree |
-| Partition setup and hold after the tree | no negative slack | WNS +3.3 ps at SS, hold +8.0 ps at FF (flow's own timing, global-route parasitics) | partition global route |
-| Setup and hold at SS and FF, both modes | no negative slack | not run (needs routing) | |
+| Partition utilization | 54% after routing | 54.3% at global route (core 112.32 x 99.36 um) | run P5 |
+| Channels between partitions | at most 12 um, no cells | 9.7 to 10.2 um | scripts/check_floorplan.py (run T2) |
+| Scan chains | at most about 1,600 flops | 1,487 (partition) | scripts/check_floorplan.py, CI |
+| SLVT share | at most 32% of cells | 4.3% (partition, run P4 at global route) | scripts/check_slvt_share.py |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | 285.9 ps in the partition at SS; 539.0 ps across the hierarchy (previous RTL) | runs P5, T9 |
+| Clock skew | 80 ps per partition, 100 ps across | 60.3 ps in the partition at SS; **138.8 ps** across the hierarchy (previous RTL) | runs P5, T9 |
+| Port registers around the mean arrival | within 45 ps | within 8.3 ps (partition), 24 ps (top) | runs P5, T3 to T10 |
+| Partition setup and hold after the tree | no negative slack | WNS +1.6 ps at SS, hold +8.9 ps at FF | run P5 at global route |
+| Setup and hold at SS and FF, both modes | no negative slack | not run (needs the routed databases) | |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
 ## Closed and open
 
 Closed:
-- Specification, interface and review table (doc/), with the protocol models (`make model`), which pass and whose broken variants fail.
-- RTL of both levels at full size, one module per file.
-- Self-checking testbench with reference model, twelve runs; coverage and mutants pass at both levels.
+- Specification, interface and review table (doc/), with three protocol models (`make model`): the pointer pipeline, the link protocol and the credit and multicast-space loops. They pass and their broken variants fail.
+- RTL of both levels at full size, one module per file, frozen at `c3d7def`.
+- Credit accounting (outstanding credits against fill_threshold), separate unicast and multicast shares with the walker's space check, head initialisation after core reset with empty-group and walk-limit counters, and head_write_mark for the group-change procedure (review rows R16 to R19).
+- Self-checking testbench with reference model, twelve runs with four directed steps for R16 to R19; coverage (100% of lines at both levels, 100% and 99.7% of branches) and mutants pass at both levels, and CI runs them.
 - Constraints by mode for both levels, with partition budgets derived from the top's boundary.
-- Flow from synthesis through placement at both levels, with scan swap, stitched chains, floorplans, power grids and pictures.
-- Withdrawn-macro check (fakeregfile_128x64) on every netlist and database.
+- Flow from synthesis through detailed routing of the partition, and through global routing of the top with its own clock trunk, steering fences and scan chains that never end on a synchronizer's first stage.
+- Withdrawn-macro check (fakeregfile_128x64) on every netlist and database, and the four-state simulation, both in CI.
 
 Open:
-- Detailed routing, fill and GDS of the partition (the scripts exist and the first detailed route is in progress), the partition views from the routed partition, the top's clock trunk, routing and GDS, and a run of `make signoff`.
-- Every sign-off check beyond lock, design, bench, coverage and mutants.
-- Setup at the top placement misses by 25 ps on the partitions' scan outputs that cross to the west edge.
-- The top's steering units are not yet placed above their partitions.
-- Mutant survivors, within the bars but still wanting better tests: at the top's draw, one carry term of the deficit adder and the reset of the partition's configuration request register (no top-level input can drive a request into a partition in reset); at the partition's draw, a bank read enable stuck at 1, the admission term of the link-array write enable, and the link array's reset enable. The last three change state that no later read uses, so the bench cannot see them at the ports.
-- Both levels are over their cell estimates (see runs/skid_depth.rst).
+- Detailed route of the partition: run P5 had 23 markers left in the router's late iterations when this README was written (runs/partition_route.rst). Fill, GDS, extraction and the partition's views from the routed database follow it.
+- The top on the frozen RTL, its skew across the hierarchy (138.8 ps against 100 ps in T9, because the leaves come out slower on M6 and M7 than the tree stage estimates) and its setup at global route (-18.5 ps), then its detailed route and GDS.
+- Every sign-off check beyond lock, design, bench, coverage, mutants, size and the early checks, `make signoff` from a clean checkout, flat timing and the clock-tree check on routed databases, and the runs that cover review findings R8 to R12.
+- Mutant survivors: at the top's draw, one carry term of the deficit adder in a partition's refill adder; at the partition's draw, a bank read enable stuck at 1, the admission term of the link-array write enable and the link array's reset enable. The last three change state that no later read uses, so the bench cannot see them at the ports. One branch of the steering unit (enq_valid high with enq_ready low outside reset) is not reached.
+- Untested rules: a multicast_threshold below 3 stops the walker for good, and a descriptor accepted in the cycle of a head write is counted in the mark. Both are specified but have no test of their own.
+- Both levels are over their cell estimates, the top by 62% since the per-port credit and space accounting.
 - The locked `cells` settings (48,000 and 34,000) are twice the requirements' estimates (24,000 and 17,000); signoff/pending lists this.
 
 ## Running
@@ -60,10 +63,10 @@ Tools: the machine's `signoff` command (the project's sign-off), Yosys with read
 |---|---|
 | `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make model` | the Murphi models, outside CI |
-| `make part-place`, `make top-place` | the flow of a level through placement; stages are synth, scan, floorplan, pdn, place, then cts, grt, route and final |
+| `make part-place`, `make top-grt` and so on | the flow of a level up to a stage; stages are synth, scan, floorplan, pdn, place, cts, grt, route and final, and part-abstract writes the partition views |
 | `make handoff` | the hand-off views of both levels (GDS, netlist, SPEF, DEF, partition LEF and Liberty, SDC) in build/handoff/ |
 | `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each and then the project's own checks; outside CI, it takes hours |
-| `bash .ci/run` | what CI runs: `make test`, the partition flow through placement, `signoff run --early` at both levels, and the floorplan and withdrawn-macro checks |
+| `bash .ci/run` | what CI runs: `make test`, the partition flow through placement, `signoff run --early` at both levels, and the floorplan, withdrawn-macro and four-state checks |
 
 build/ is a scratch folder and is never committed.
 
