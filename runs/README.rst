@@ -190,7 +190,27 @@ A record of each run that decided something is beside this table.
      - not routed
      - not recorded
      - top_clock.rst
+   * - T11
+     - etm_top
+     - clock tree
+     - +0.9
+     - 0
+     - +7.7
+     - not routed
+     - not routed
+     - not recorded
+     - top_clock.rst
+   * - T14
+     - etm_top
+     - global route, before repair
+     - -95.7
+     - -8,867.5
+     - -8.7
+     - 0
+     - not routed
+     - not recorded
+     - top_clock.rst
 
 P1 ran at TX_SKID_DEPTH 4 and P2 at 2 (see skid_depth.rst).
-P1 to P4 and T1 to T10 ran on RTL before the freeze at commit c3d7def, and P5 on the frozen RTL.
+P1 to P4 and T1 to T10 ran on RTL before the freeze at commit c3d7def, and P5, T11 and T14 on the frozen RTL.
 The top's area counts its own cells only.

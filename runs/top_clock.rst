@@ -227,3 +227,148 @@ What was not checked
 - The flat clock check (scripts/flat_timing.sh with ``--clock-tree --estimate``) ran only on T3 and T4 after the tree. On T4 it read 559 ps of insertion and 106.8 ps of skew at SS, with the platform's clock wire estimate of 51 ohm/um.
 - The partition's clock tree arcs in its views come from placement estimates on its global-routed database and read 202 to 255 ps at SS, against about 226 to 272 ps in the partition's own report, so the hierarchy figures in the flow's report are estimates, pessimistic by about 20 ps on the early side.
 - tx_ready's hold at FF has about 10 ps at the tree stage in T6 and T9. It rests on the partition's own hold margin for tx_ready, and the partition budgets that input's hold at a minimum delay of 0 against its own mean.
+
+New RTL (T11 to T14)
+--------------------
+
+The credit generator and the walker now keep per-port accounting, and the partition has fill_unicast, fill_multicast and admission outputs.
+Synthesis gives the top 27,578 cells (4,040 um2) of its own, against 19,537 before.
+The partition views come from the partition's global route with ``ABSTRACT_SOURCE = 6_grt``.
+At SS the partition's registers arrive 196.0 to 254.3 ps after its clock pin, and at FF 134.6 to 175.6 ps, with a mean of 149.1 ps at FF, so ``CTS_PARTITION_LATENCY`` is now 149.
+
+The floorplan was kept.
+The strip's rows hold 21,500 um2, of which the top's cells take 4,950 um2 after placement, and each steering fence is 38% full.
+
+**Clock layers and congestion (T11 to T13).**
+T11 built the committed tree on the new netlist, with the clock on M6 and M7.
+Its global route did not converge.
+On the same tree built with an earlier view of the partition (same pins), five rounds left 80 edges overflowed, all in the gcells at the partitions' north edges, where the 240 pins of each partition meet the steering units' 11 um band::
+
+   M6   626389   150576   24.04%   2 / 2 / 37
+   M7   679653     7328    1.08%   1 / 2 / 17
+   Total                           5 / 7 / 80
+
+Half of those edges carried the gated clocks of the steering units.
+The global router holds every clock net that drives no register to the clock layers, so each of them climbed to M6 and M7 and back inside the band.
+Ten rounds on T11's tree had not cleared it when we stopped them.
+With the clock layers at M4 to M7, T11's tree routed without overflow, and that is now the setting (``ROUTE_CLOCK_LAYERS``).
+Rounds of fifty kept the router at one cost setting for too long: T12 still had overflow after 58 rounds and 12 minutes, and we stopped it.
+Rounds of ten (``GRT_ITERATIONS = 10``) cleared it in 11 minutes.
+
+**Balance on routed wires (T13).**
+T13 tried to balance the trunk again inside the global-route stage: a trial global route, then the partition arms and the taps brought level on its wires, each change routed incrementally.
+On the trial route the four partition pins arrived at 109.0, 114.5, 123.3 and 117.3 ps at FF, 14 ps apart, because the arms now share M4 with the signals.
+The first inserted buffer stopped the stage with ``[ERROR EST-0104] inconsistent parasitics state``.
+In a separate session, estimating placement parasitics before each change and global-route parasitics after it inserted the buffers without the error, but a full stage with that change did not fit in this round, so the global-route stage is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage
+     - Change
+     - WNS SS (ps)
+     - TNS SS (ps)
+     - Hold FF (ps)
+     - Overflow
+     - Insertion SS (ps)
+     - Skew SS (ps)
+     - Cells
+     - Utilization
+     - Runtime (s)
+   * - T11
+     - placement
+     - new RTL and partition views
+     - -55.2
+     - -1,792.0
+     - -13.1
+     - not routed
+     - ideal
+     - ideal
+     - 30,761
+     - 70.5%
+     - 146
+   * - T11
+     - clock tree
+     - partition latency 149 ps
+     - +0.9
+     - 0
+     - +7.7
+     - not routed
+     - 477.7
+     - 88.5
+     - 33,124
+     - 70.9%
+     - 593
+   * - T11
+     - global route, five rounds
+     - clock on M6 and M7
+     -
+     -
+     -
+     - 80
+     -
+     -
+     -
+     -
+     - not kept
+   * - T12
+     - global route
+     - clock on M4 to M7, rounds of 50
+     -
+     -
+     -
+     - not converged
+     -
+     -
+     -
+     -
+     - stopped
+   * - T13
+     - global route
+     - rounds of 10, balance on a trial route
+     -
+     -
+     -
+     - 0 (trial)
+     -
+     -
+     -
+     -
+     - stopped (EST-0104)
+   * - T14
+     - global route, before repair
+     - rounds of 10, no balance on routed wires
+     - -95.7
+     - -8,867.5
+     - -8.7
+     - 0
+     -
+     -
+     -
+     -
+     - stopped (GRT-0232)
+
+T14 routed without overflow, and its timing before repair was::
+
+   grt_routed: setup WNS -95.7 ps, TNS -8867.5 ps at SS, hold WNS -8.7 ps at FF
+
+The incremental route after repair_design then stopped the stage::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+So the settings build no global-routed database yet.
+
+The worst paths before repair are the new accounting logic, about twenty gates deep: the credit generator's hold_count to its buckets (-95.7 ps), the walker's entry_first to its clock gate (-92.1 ps) and the walker's events to crd_data (-91.5 ps).
+After the tree the worst of them had +0.9 ps, and at placement the walker's space counters missed by 55 ps before repair.
+The router also dropped the double-width rule on the four partition arms and on two gated leaves to relieve congestion (GRT-0273).
+
+What was not checked in T11 to T14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- T14 stopped in repair, so it has no setup, hold or clock figures after repair, and no database.
+- Detailed routing of the top was not run.
+- The balance of the trunk on routed wires is not in the flow (T13), so the hierarchy skew at global routing rests on the tree stage's estimate.
+
+.. image:: images/etm_top_cts.png
+

@@ -51,14 +51,14 @@ export CTS_MACRO_SINKS := fakeregfile_64x64 fakeram_256x64
 export CTS_CONTROL_PORTS := clk tod_clk rst_n tod_rst_n scan_en test_mode scan_in* scan_out*
 
 # The top's sinks are balanced to the partition's registers at FF, which
-# arrive 152 ps after the partition's clock pin there, the mean that its own
+# arrive 149 ps after the partition's clock pin there, the mean that its own
 # global route reports. The tx_ready pins reach the partition's transmit
 # registers with no delay on the top's side, so their hold at FF needs the
 # top's mean no earlier than those registers. Balanced at SS instead, the
 # top arrived 10 ps early at FF and missed that hold by 0.1 ps. At SS the
 # top then stands about 20 ps after the partition.
 export CTS_BALANCE_CORNER := FF
-export CTS_PARTITION_LATENCY := 152
+export CTS_PARTITION_LATENCY := 149
 
 # REPAIR
 # The top's SRAM inputs and the short paths from the partitions' outputs
@@ -67,15 +67,23 @@ export REPAIR_HOLD_BUFFER_PERCENT := 25
 
 # ROUTING
 # Signals route M2 to M7, over the partitions on M7 only. M8 and M9 carry
-# power. The clock routes on M6 and M7, where the trunk's wide wires are.
+# power. The global router holds every clock net that drives no register to
+# the clock layers. On M6 and M7 alone, the steering units' gated clocks
+# climbed out of their 11 um band and left 80 edges overflowed next to the
+# partitions' pins after five rounds, where M4 to M7 left none.
 export ROUTE_LAYERS := M2-M7
-export ROUTE_CLOCK_LAYERS := M6-M7
+export ROUTE_CLOCK_LAYERS := M4-M7
 
 # With a flat 0.25 the global router took the partitions' scan wires along
 # the strip on M2 and M3, 500 um of them for a 180 um hop, and they missed by
 # 556 ps. Holding back more of M2 and M3 moves such wires up. At 0.7 and 0.6
 # the steering units' band overflowed in repair's incremental routing.
 export GRT_ADJUSTMENTS := M2 0.5 M3 0.4 M4-M7 0.15
+
+# Rounds of ten let the router change its costs sooner. With fifty, one
+# route of the top still had overflow after 58 rounds and 12 minutes, where
+# rounds of ten cleared it in 7 to 11 minutes.
+export GRT_ITERATIONS := 10
 
 # A second round of setup repair stopped three runs out of four in the
 # global router's incremental update (GRT-0228 and GRT-0229, an edge usage

@@ -8,7 +8,7 @@ It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, a
 
 The design is **not signed off**.
 The RTL is frozen at commit `c3d7def`: both levels pass the bench, coverage and mutants, and after this commit an RTL change needs a reason from a report, a review or a failing test.
-The partition of that RTL has been taken through placement, its clock tree, global routing and detailed routing (run P5); the top has its clock trunk and global route on the previous RTL (runs T3 to T10).
+The partition of that RTL has been taken through placement, its clock tree and global routing, and into detailed routing (run P5). The top of that RTL has its clock trunk (run T11), but its global route does not close yet (runs T12 to T14).
 Fill, GDS, the partition's views from its routed database, the top's detailed route and the full sign-off runs are not done yet.
 Bench figures come from commit `c3d7def`; flow figures come from the runs named in the table, recorded in runs/.
 
@@ -16,7 +16,7 @@ Bench figures come from commit `c3d7def`; flow figures come from the runs named 
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | partition WNS +1.6 ps at global route; top -18.5 ps at global route (previous RTL) | runs P5, T9 (flow's own timing, global-route parasitics) |
+| Core clock | 900 MHz (1.111 ns) at SS | partition WNS +1.6 ps at global route; top +0.9 ps after the tree and **-95.7 ps** at global route before repair | runs P5, T11, T14 (flow's own timing) |
 | Unicast fabric input to scheduler-eligible | at most 8 cycles | 5 | bench, `+test=latency` |
 | Grant to transmit output | at most 7 cycles | 4 | bench, `+test=latency` |
 | Dequeue rate under sustained load | 1.0 per cycle per partition | 1.000 | bench, `+test=workload` |
@@ -27,9 +27,9 @@ Bench figures come from commit `c3d7def`; flow figures come from the runs named 
 | Channels between partitions | at most 12 um, no cells | 9.7 to 10.2 um | scripts/check_floorplan.py (run T2) |
 | Scan chains | at most about 1,600 flops | 1,487 (partition) | scripts/check_floorplan.py, CI |
 | SLVT share | at most 32% of cells | 4.3% (partition, run P4 at global route) | scripts/check_slvt_share.py |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | 285.9 ps in the partition at SS; 539.0 ps across the hierarchy (previous RTL) | runs P5, T9 |
-| Clock skew | 80 ps per partition, 100 ps across | 60.3 ps in the partition at SS; **138.8 ps** across the hierarchy (previous RTL) | runs P5, T9 |
-| Port registers around the mean arrival | within 45 ps | within 8.3 ps (partition), 24 ps (top) | runs P5, T3 to T10 |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | 285.9 ps in the partition at SS; 477.7 ps across the hierarchy after the tree, not measured at global route | runs P5, T11 |
+| Clock skew | 80 ps per partition, 100 ps across | 60.3 ps in the partition at SS; 88.5 ps across the hierarchy after the tree; on the previous RTL it grew to **138.8 ps** at global route (T9) | runs P5, T11, T9 |
+| Port registers around the mean arrival | within 45 ps | within 8.3 ps (partition), 12.3 ps (top) | runs P5, T11 |
 | Partition setup and hold after the tree | no negative slack | WNS +1.6 ps at SS, hold +8.9 ps at FF | run P5 at global route |
 | Setup and hold at SS and FF, both modes | no negative slack | not run (needs the routed databases) | |
 | Static IR drop | 3% per rail (1.0% partition, 2.0% top) | not run | |
@@ -48,7 +48,8 @@ Closed:
 
 Open:
 - Detailed route of the partition: run P5 had 23 markers left in the router's late iterations when this README was written (runs/partition_route.rst). Fill, GDS, extraction and the partition's views from the routed database follow it.
-- The top on the frozen RTL, its skew across the hierarchy (138.8 ps against 100 ps in T9, because the leaves come out slower on M6 and M7 than the tree stage estimates) and its setup at global route (-18.5 ps), then its detailed route and GDS.
+- The top on the frozen RTL (runs/top_clock.rst, T11 to T14). Each partition now has 240 pins on its north edge, 159 of them in 54 um, and the steering units' 11 um band above them overflows in global routing once repair adds its buffers; the strip or the fences need more room. Before repair, setup at global route misses by up to 95.7 ps on the per-port credit and walker accounting, about 20 gates deep, which may need a pipeline stage in the RTL (a change after the freeze, for which this report is the reason). The skew across the hierarchy must then be measured on routed clock wires (138.8 ps in T9 on the previous RTL), followed by detailed route and GDS.
+- A proposal not yet applied: a minimum input delay of about -15 ps on the partition's tx_ready budget, so that the partition repairs that hold itself and the top can be balanced at SS.
 - Every sign-off check beyond lock, design, bench, coverage, mutants, size and the early checks, `make signoff` from a clean checkout, flat timing and the clock-tree check on routed databases, and the runs that cover review findings R8 to R12.
 - Mutant survivors: at the top's draw, one carry term of the deficit adder in a partition's refill adder; at the partition's draw, a bank read enable stuck at 1, the admission term of the link-array write enable and the link array's reset enable. The last three change state that no later read uses, so the bench cannot see them at the ports. One branch of the steering unit (enq_valid high with enq_ready low outside reset) is not reached.
 - Untested rules: a multicast_threshold below 3 stops the walker for good, and a descriptor accepted in the cycle of a head write is counted in the mark. Both are specified but have no test of their own.
