@@ -4,7 +4,7 @@ Crombec-ETM is the egress traffic manager of one pipe of a VOQ line-card packet 
 It takes one 64-bit descriptor per cycle from the switch fabric, replicates multicast descriptors through group chains, queues every descriptor in one of 128 queues and schedules them by strict priority and DWRR onto sixteen 100GbE transmit links.
 It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, and four placements of one hardened partition, etm_partition, with 22 SRAMs.
 
-![Top level after placement](runs/images/etm_top_place.png)
+![Top level after the clock tree, run T11](runs/images/etm_top_cts.png)
 
 The design is **not signed off**.
 The RTL is frozen at commit `c3d7def`: both levels pass the bench, coverage and mutants, and after this commit an RTL change needs a reason from a report, a review or a failing test.
