@@ -127,7 +127,7 @@ A record of each run that decided something is beside this table.
      - not extracted
      - not extracted
      - 0
-     - 23 markers, iterating
+     - 4 markers at iteration 43, still running
      - 5,120
      - partition_route.rst
    * - T1

@@ -139,8 +139,8 @@ Global routing had no overflow, with M2 at 48.4% and M3 at 45.7% of their capaci
 Cell area grew 7.9% from the scan netlist to global routing, and utilization is 54.3%, inside the routed window of 52 to 56%.
 
 Detailed routing on eight threads left 10,508 markers after the first pass, then 1,317, 886 and 53, each of the first three passes taking 14 to 20 minutes.
-The router's later iterations brought them to 23, where they stood through several further iterations of about 10 minutes each.
-The router prints no breakdown of those 23 by layer or kind until it ends, so their cause is not known yet.
+The router's later iterations brought them to 23, where they stood through several iterations of about 10 minutes each, and then slowly lower, to 4 in its 43rd iteration, two and a half hours after the start, when this record was written.
+The router prints no breakdown of the last markers by layer or kind until it ends, so their cause is not known yet.
 
 What went unchecked
 -------------------

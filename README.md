@@ -47,7 +47,7 @@ Closed:
 - Withdrawn-macro check (fakeregfile_128x64) on every netlist and database, and the four-state simulation, both in CI.
 
 Open:
-- Detailed route of the partition: run P5 had 23 markers left in the router's late iterations when this README was written (runs/partition_route.rst). Fill, GDS, extraction and the partition's views from the routed database follow it.
+- Detailed route of the partition: run P5 had 4 markers left in the router's 43rd iteration when this README was written (runs/partition_route.rst), and the run ends with the session. Fill, GDS, extraction and the partition's views from the routed database follow it.
 - The top on the frozen RTL (runs/top_clock.rst, T11 to T14). Each partition now has 240 pins on its north edge, 159 of them in 54 um, and the steering units' 11 um band above them overflows in global routing once repair adds its buffers; the strip or the fences need more room. Before repair, setup at global route misses by up to 95.7 ps on the per-port credit and walker accounting, about 20 gates deep, which may need a pipeline stage in the RTL (a change after the freeze, for which this report is the reason). The skew across the hierarchy must then be measured on routed clock wires (138.8 ps in T9 on the previous RTL), followed by detailed route and GDS.
 - A proposal not yet applied: a minimum input delay of about -15 ps on the partition's tx_ready budget, so that the partition repairs that hold itself and the top can be balanced at SS.
 - Every sign-off check beyond lock, design, bench, coverage, mutants, size and the early checks, `make signoff` from a clean checkout, flat timing and the clock-tree check on routed databases, and the runs that cover review findings R8 to R12.
