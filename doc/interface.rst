@@ -74,6 +74,7 @@ tx_valid, tx_data and their enable from tx_ready belong to the partitions, whose
 Scan chains are numbered by their scan_in bit.
 Bit 4p+k is chain k of partition p, bits 16 to 19 are the top's own clk chains and bit 20 is the tod_clk chain.
 The RTL ties the top's own scan_out bits low and passes each partition's chains through.
+After scan insertion, with scan_en low, each scan_out bit carries the last register of its chain, so outside shift its value is free and only known.
 Chains are stitched after placement.
 
 Words on the fabric link

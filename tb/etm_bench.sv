@@ -247,9 +247,9 @@ package etm_bench_pkg;
         fabric_ready_low_seen = 1;
         if (expect_fabric_ready) fail("fab_ready low although nothing downstream of the fabric receiver is full");
       end
-      if (pin_scan_out[20:16] !== 5'b00000) begin
-        fail($sformatf("the top's own scan_out bits %b are not tied low", pin_scan_out[20:16]));
-      end
+      // scan_out is not checked here: the RTL ties it low, but the same runs
+      // also judge netlists with scan, where scan_en low leaves each chain's
+      // last register on its bit. The four-state check keeps it known.
       if (pin_mfc_xoff !== xoff_sampled) xoff_stable_since = e;
       xoff_sampled = pin_mfc_xoff === 1'b1;
     endfunction
