@@ -260,6 +260,87 @@ The setup and hold misses call for a timing ECO on the routed database, as a sta
 The workload's failure is the bench's: it checks that the top's scan_out ports are tied low, which holds in the RTL but not once the chains drive them.
 
 
+T18 after the bench fix: power and IR
+-------------------------------------
+
+With the bench no longer holding the top's scan_out low outside shift, power and IR ran on T18's final netlist (``signoff run --only power,ir``)::
+
+   PASS  power  power_mw=166.84
+   OPEN  ir     drop/VSS: 3.6081 % (at most 2), 25.3 mV at u_part0 (64.584, 51.273)
+                drop/VDD: 3.2037 % (at most 2), 22.4 mV at u_part3 (437.832, 51.657)
+
+The worst node is the partition's own: the solver ties each instance to one node, joined to the middle and both ends of every supply pin shape, so a partition draws its 46 mA (32.35 mW) at the middle and the ends of its M6 pins.
+From there the current runs along 0.288 um of M6 to the nearest via stack of the 21.6 um mesh, and up to three M9 straps of 1.6 um fed at one strap under each 16 um bump pad.
+
+Grid trials, on the top's floorplan
+-----------------------------------
+
+The solver's script that sign-off wrote for T18 was run again on trial grids, with the feed points that ``scripts/bump_sources.tcl`` writes for each, on the database after the grid stage.
+That database holds only the partitions and SRAMs placed, and on T18's own grid it read 22.40 mV and 25.21 mV against sign-off's 22.43 mV and 25.26 mV on the final database, so the standard cells of the strip do not move the worst node.
+Worst drop of the partitions and SRAMs, VDD and VSS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - T18: M8 and M9 of 1.6 um, each net every 21.6 um, 14-column stacks
+     - 3.20%
+     - 3.60%
+   * - as T18 with 4-column stacks (M7 pads under 0.64 um)
+     - 3.47%
+     - 3.79% (replication queue SRAM)
+   * - M8 and M9 each net every 10.8 um, one strap fed a bump
+     - 3.30%
+     - 3.18%
+   * - as above with 2.0 um straps
+     - 3.10%
+     - 2.97%
+   * - as T18 with M7 straps over each partition's middle and ends
+     - 3.70%
+     - 3.79%
+   * - M9 each net every 10.8 um, fed on every strap under the pad
+     - 2.41%
+     - 2.43%
+   * - M9 each net every 5.4 um, fed on every strap under the pad, M8 every 10.8 um
+     - 2.24% (SRAM)
+     - 2.33% (SRAM)
+   * - as above, with SRAM M5 straps every 1.08 um
+     - 1.99%
+     - 1.96%
+   * - as above, with 2-column stacks
+     - 2.08%
+     - 2.07%
+   * - as above with 4-column stacks and 2.0 um M8 (T19's grid)
+     - 1.96%
+     - 1.95%
+
+The mesh's pitch alone moved little; what moved the drop was feeding every M9 strap of the bump's net under the 16 um pad, which a denser M9 allows, and straps close to the middle of the partitions' pins.
+The replication queue's SRAM, an 8.4 um wide fakeregfile_64x64 to which sign-off's power list gives 6.17 mW, was crossed by one strip M5 strap of each net and read 3.8% once the partitions were fed better; M5 straps of its own every 1.08 um cured that.
+M7 straps over the partitions made it worse, since the grid generator then leaves out the via stacks that they cross.
+T19's grid keeps 0.05 points of the 2.0% share, which is thin; the next step would be bumps nearer the partitions' middles, which the bump map does not give.
+
+T18's DRC, read again
+---------------------
+
+The 296 M7.W.2 markers are not the clock trunk's: each is a 1.54 um by 0.26 um M7 pad of a via stack from an M6 strap to an M9 strap, at the strap crossings in the strip and over the partitions.
+The stack took as many cut columns as the 1.6 um M9 strap holds, and the deck takes M7 no wider than 0.64 um.
+At four columns the pads are 0.374 and 0.63 um.
+M6.W.3 and M7.W.3 are the trunk's wide rule: twice the default width (64 nm) is an even multiple of the minimum, which the deck forbids, and the technology's width table lists 0.032, 0.16, 0.288, 0.416 and 0.544 um.
+T19's trunk takes 0.16 um.
+
+A timing ECO on T18's routed database
+-------------------------------------
+
+A first ECO in the final stage repaired T18 on its extracted wires (slew, then setup with SLVT allowed, then hold) and legalized only new and resized cells: 4 buffers for 3 slews, 87 cells resized for setup (+10.1 ps), and 72 hold buffers (+8.0 ps), 157 cells and 356 nets in all.
+The detailed router then started over on every net of the design with the old wires in place (track assignment of 204,690 vertical wires, 702,882 violations half way through its first pass), so it was stopped after 18 minutes.
+The router of this flow only routes incrementally within a session in which it has routed before, and the final stage starts from the routed database.
+
+The ECO of the final stage now swaps cells only to their SLVT twins, which keep outline and pins, so no wire changes.
+On T18's routed database that took setup from -36.9 ps to +10.1 ps at SS with 64 swaps (``repair_timing -sequence vt_swap``), and left hold at -4.1 ps at FF, which no swap mends.
+Hold therefore keeps 20 ps at the tree and at global route in T19, and setup 40 ps at global route, the loss that T18 showed.
+
 What was not checked
 --------------------
 

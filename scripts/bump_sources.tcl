@@ -7,9 +7,10 @@ set dbu [$block getDbUnitsPerMicron]
 # BUMPS
 # Each rail's bumps stand on a 50 um grid, the VSS grid offset by half a
 # pitch along the rows. Rows start half a pitch below the north edge, so
-# the first row stands over the SRAMs flush with that edge. A bump's centre
-# moves onto the nearest M9 strap of its net, at most half the 21.6 um mesh
-# pitch, and the feed points lie along that strap under the 16 um pad.
+# the first row stands over the SRAMs flush with that edge. The feed points
+# lie along every M9 strap of the bump's net whose centre is under the 16 um
+# pad. Where none is, they lie on the nearest strap of the net, at most
+# 10.8 um away.
 set pitch 50.0
 set pad 16.0
 set points_per_pad 5
@@ -51,20 +52,29 @@ foreach net {VDD VSS} shift {0.0 0.5} {
   for {set y [expr {$height - $pitch / 2}]} {$y - $half >= 0} {set y [expr {$y - $pitch}]} {
     for {set x [expr {$pitch * (0.5 + $shift)}]} {$x + $half <= $width} {set x [expr {$x + $pitch}]} {
       set best ""
+      set under {}
       foreach strap $straps {
         lassign $strap sx sy0 sy1
         set sx [expr {double($sx) / $dbu}]
         if {$sy0 > ($y - $half) * $dbu || $sy1 < ($y + $half) * $dbu} continue
+        if {abs($sx - $x) <= $half} {
+          lappend under $sx
+        }
         if {$best eq "" || abs($sx - $x) < abs($best - $x)} {
           set best $sx
         }
       }
-      if {$best eq "" || abs($best - $x) > $reach} {
-        error "bump_sources: no $net strap under the bump at $x $y"
+      if {![llength $under]} {
+        if {$best eq "" || abs($best - $x) > $reach} {
+          error "bump_sources: no $net strap under the bump at $x $y"
+        }
+        set under [list $best]
       }
-      for {set k 0} {$k < $points_per_pad} {incr k} {
-        set py [expr {$y - $half + ($k + 0.5) * $pad / $points_per_pad}]
-        lappend points [format {["M9", %.3f, %.3f]} $best $py]
+      foreach sx [lsort -real $under] {
+        for {set k 0} {$k < $points_per_pad} {incr k} {
+          set py [expr {$y - $half + ($k + 0.5) * $pad / $points_per_pad}]
+          lappend points [format {["M9", %.3f, %.3f]} $sx $py]
+        }
       }
       incr bumps
     }

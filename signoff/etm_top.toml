@@ -56,3 +56,12 @@ reason = "Gray-coded time of day, of which one bit changes a tick; gray[15] also
 scheme = "reset"
 from = ["u_tod.reset_flag_reg"]
 reason = "time-of-day reset state, a level that lasts many clk cycles, taken into clk by a reset synchronizer"
+
+# STRUCTURE
+# The interface specification (section "Credit bus") gives bit 38 no field in either word:
+# a credit word has 0 in bits 39 to 36, and a read response has 1 and 0 in
+# bits 39 and 38 ahead of its tag.
+[[allow]]
+what = "constant_output"
+names = ["crd_data[38]"]
+reason = "crd_data[38] is 0 in both word kinds of the credit bus"

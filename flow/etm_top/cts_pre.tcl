@@ -148,16 +148,25 @@ foreach kind {gates registers} {
 }
 
 # TRUNK WIRES
-# The trunk routes at twice the width and spacing on M6 and M7, from the pin
-# down to the taps. The short arms to the partition pins keep the default
-# rule. The global router cannot keep the wide rule among a partition's pins
-# and drops it there, and its incremental updates after repair then miscount
-# the usage of such a net and stop with GRT-0232.
+# The trunk routes wide on M6 and M7 at twice the spacing, from the pin down
+# to the taps. The short arms to the partition pins keep the default rule.
+# The global router cannot keep the wide rule among a partition's pins and
+# drops it there, and its incremental updates after repair then miscount the
+# usage of such a net and stop with GRT-0232.
+#
+# The deck takes M6 and M7 wires only at an odd multiple of the default
+# width (M6.W.3, M7.W.3), and the technology's width table lists 0.032, 0.16,
+# 0.288, 0.416 and 0.544 um. Twice the default, 0.064 um, broke both rules on
+# run T18, so the trunk takes the table's first width above twice the default.
 set tech [ord::get_db_tech]
+set trunk_width 0.16
 set widths {}
 set spacings {}
 foreach layer {M6 M7} {
-  lappend widths $layer [expr {2 * [flow_um [[$tech findLayer $layer] getWidth]]}]
+  if {$trunk_width < 2 * [flow_um [[$tech findLayer $layer] getWidth]]} {
+    error "cts: trunk width $trunk_width um is under twice the default of $layer"
+  }
+  lappend widths $layer $trunk_width
   lappend spacings $layer [expr {2 * [flow_um [[$tech findLayer $layer] getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

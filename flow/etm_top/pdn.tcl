@@ -12,6 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # the partitions' M6 pins, and drop to them by via stacks. The strip's M6
 # straps take the phase of the partitions' ground pins, and the M8 straps
 # run midway between M6 pairs, where they block no drop.
+#
+# Sign-off draws a partition's current at the middle and the ends of its M6
+# pins, and feeds the grid along the M9 straps under each bump pad. With a
+# 21.6 um mesh of 1.6 um straps, run T18 read 3.2% on VDD and 3.6% on VSS
+# at the partitions against the top's 2.0% share. M9 straps of alternate
+# nets every 2.7 um (each net every 5.4 um, three under each pad) and M8
+# straps of 2.0 um every 5.4 um (each net every 10.8 um) read 1.96% on the
+# partitions and SRAMs alone, with the feed points of the same bumps.
 set partition [lindex [flow_insts_of $::env(FLOOR_PARTITION)] 0]
 set ground {}
 foreach mpin [[[$partition getMaster] findMTerm VSS] getMPins] {
@@ -23,6 +31,7 @@ foreach mpin [[[$partition getMaster] findMTerm VSS] getMPins] {
 }
 set phase [flow_um [expr {[tcl::mathfunc::min {*}$ground] + [lindex [$partition getLocation] 1] - [[$block getCoreArea] yMin]}]]
 set m6_offset [expr {fmod($phase, $::env(PDN_PITCH))}]
+set m8_width $::env(PDN_M8_WIDTH)
 set m8_offset [expr {$m6_offset + $::env(PDN_PITCH) / 2 + (0.288 + 0.096) / 2}]
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
@@ -30,21 +39,32 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_PITCH) -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_PITCH) -offset $m6_offset
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing [expr {$::env(PDN_MESH_PITCH) / 2 - 1.6}] \
-  -pitch $::env(PDN_MESH_PITCH) -offset $m8_offset -extend_to_boundary
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 2 -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing [format %.3f [expr {$::env(PDN_M8_PITCH) / 2 - $m8_width}]] \
+  -pitch $::env(PDN_M8_PITCH) -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $::env(PDN_M9_WIDTH) \
+  -spacing [format %.3f [expr {$::env(PDN_M9_PITCH) / 2 - $::env(PDN_M9_WIDTH)}]] -pitch $::env(PDN_M9_PITCH) -offset 2 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # The deck's via spacing needs wider cut pitches than pdngen's own above M6.
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
+# A stack from an M6 strap to an M9 strap leaves an M7 pad on its way, as
+# wide as the cuts' columns, and the deck takes M7 no wider than 0.64 um
+# (M7.W.2): all fourteen columns under a 1.6 um strap made 1.54 um pads on
+# run T18. Four columns make pads of 0.374 and 0.63 um.
+set stack_columns 4
+add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114 -max_columns $stack_columns
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
-# Their supply pins are M4 bars, which the strip's M5 straps cross.
+# Their supply pins are M4 bars. One strip strap of each net crossed an
+# 8.4 um wide SRAM, and the replication queue's SRAM then read 3.8% at
+# sign-off's activity. The SRAMs take M5 straps of their own at a fifth of
+# the strip's pitch, joined to the strip's M6 straps above.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells [kit_macros] \
   -halo [lrepeat 4 $::env(FLOOR_HALO)]
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch [format %.3f [expr {$::env(PDN_PITCH) / 5}]] -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
 
 # PARTITIONS
 # Each partition's supply pins are its M6 straps, which the mesh reaches
@@ -53,7 +73,7 @@ add_pdn_connect -grid srams -layers {M4 M5}
 set reach [expr {max($::env(FLOOR_SIDE), $::env(FLOOR_CHANNEL) / 2.0) + 1}]
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $::env(FLOOR_PARTITION) \
   -halo [list $reach $::env(FLOOR_HALO) $reach $::env(FLOOR_HALO)]
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch 0.114 -max_columns $stack_columns
 
 puts [format "pdn: M6 straps at %.3f um, M8 straps at %.3f um from the core edge" $m6_offset $m8_offset]
 pdngen

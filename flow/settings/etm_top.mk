@@ -30,9 +30,14 @@ export FLOOR_SIDE_PIN_LAYER := M4
 export FLOOR_NORTH_PIN_REACH := 100
 
 # POWER GRID
-# The mesh pitch is four M6 pitches, so each M8 strap keeps to its gap.
+# M8 straps of alternate nets stand in every gap between M6 pairs, each net
+# every two M6 pitches. M9 straps of alternate nets stand every 2.7 um,
+# 1.1 um apart.
 export PDN_PITCH := 5.4
-export PDN_MESH_PITCH := 21.6
+export PDN_M8_PITCH := 10.8
+export PDN_M8_WIDTH := 2.0
+export PDN_M9_PITCH := 5.4
+export PDN_M9_WIDTH := 1.6
 
 # PLACE
 export PLACE_LAYERS := M2-M7
@@ -70,6 +75,14 @@ export CTS_PARTITION_LATENCY := 135
 # into the strip take more hold buffers than the platform's 20%.
 export REPAIR_HOLD_BUFFER_PERCENT := 25
 
+# Run T18 met setup by 0.1 ps and hold by 10.0 ps at global route, and
+# after detailed routing missed setup by 36.9 ps at SS (the walker's
+# accounting paths into its walk gate) and hold by 4.1 ps at FF (the
+# replication queue's SRAM inputs). Global route repairs with that much in
+# hand, and hold repair keeps 20 ps at the tree and at global route.
+export GRT_SETUP_MARGIN := 40
+export REPAIR_HOLD_MARGIN := 20
+
 # ROUTING
 # Signals route M2 to M7, over the partitions on M7 only. M8 and M9 carry
 # power. The global router holds every clock net that drives no register to
@@ -95,3 +108,9 @@ export GRT_ITERATIONS := 10
 # global router's incremental update (GRT-0228 and GRT-0229, an edge usage
 # of 65534 or 65535 after repair had removed a buffer), so the top takes one.
 export GRT_SETUP_ROUNDS := 1
+
+# ROUTED ECO
+# Where the routed top misses setup, the final stage swaps cells on the
+# failing paths to their SLVT twins, which keep the routed wires
+# (flow/etm_top/final_pre.tcl), until setup has this much in hand.
+export FINAL_ECO_SETUP_MARGIN := 10
