@@ -240,6 +240,18 @@ The drop peaks at store bank 3, with the grid fed over the 57 M6 pin shapes of e
 Both stand in signoff/pending with these figures.
 The top was built on P7's views, so a partition change now also means a new top.
 
+P7's two misses, read again
+---------------------------
+
+The slow leaf is slow at SS too: on P7's final database, with its extracted wires, the 32 flops of clknet_leaf_15_clk_regs see 107.6 ps at their clock pins at SS, against a median of 17.2 ps over all clock pins, and 119 pins exceed 75 ps.
+The leaf's BUFx12 drives 69 to 73 fF.
+The flow holds clock slew at SS only to Liberty's limits, which stand far above sign-off's 60 ps at TT, so nothing repaired it.
+
+The solver that sign-off runs draws each bank's current at the middle of its M4 supply bars, which one M5 strap of each net crosses on the 5.4 um pitch.
+Sign-off's own solver script for P7, run again on a trial of the grid stage with M5 straps of the banks' own every 1.08 um (a fifth of the pitch) joined to the M6 straps, read 0.353% on VDD and 0.340% on VSS at bank 3, against 1.109% and 0.882% on P7's grid in the same trial.
+That trial holds the banks alone; on the final database VSS peaks at 0.927% among the standard cells, which the banks' straps do not change.
+Neither change is in a partition yet: each needs a new partition, and with it a new top.
+
 What went unchecked
 -------------------
 

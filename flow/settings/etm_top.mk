@@ -83,6 +83,11 @@ export REPAIR_HOLD_BUFFER_PERCENT := 25
 export GRT_SETUP_MARGIN := 40
 export REPAIR_HOLD_MARGIN := 20
 
+# T18's routed wires left four pins over Liberty's 320 ps slew limit at SS,
+# the worst a scan input at 378 ps, 18% over, all within the 10% margin at
+# global route. The top repairs slew with 25% in hand.
+export REPAIR_SLEW_MARGIN := 25
+
 # ROUTING
 # Signals route M2 to M7, over the partitions on M7 only. M8 and M9 carry
 # power. The global router holds every clock net that drives no register to
