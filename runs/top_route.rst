@@ -338,7 +338,9 @@ The detailed router then started over on every net of the design with the old wi
 The router of this flow only routes incrementally within a session in which it has routed before, and the final stage starts from the routed database.
 
 The ECO of the final stage now swaps cells only to their SLVT twins, which keep outline and pins, so no wire changes.
-On T18's routed database that took setup from -36.9 ps to +10.1 ps at SS with 64 swaps (``repair_timing -sequence vt_swap``), and left hold at -4.1 ps at FF, which no swap mends.
+With ``repair_timing -sequence vt_swap`` on T18's routed database setup went from -36.9 ps to +10.1 ps at SS with 64 swaps, but the repair marks each swapped cell's nets for the global router's incremental update, which took the detailed wires off 169 nets (the final database had 169 open nets, and a scan input read 0 ps of wire and -17.0 ps of hold).
+The swaps are therefore made by the stage's own loop (``flow/etm_top/final_pre.tcl``): every combinational LVT cell on a path with less than 10 ps of setup slack goes to its SLVT twin, unless its outputs have less than 10 ps of hold slack, and the paths are read again until setup has 10 ps in hand.
+On T18's routed database that took six rounds and 412 swaps (34 cells kept for their hold slack) to +10.5 ps at SS, hold at FF read -1.2 ps, and no net lost its wires.
 Hold therefore keeps 20 ps at the tree and at global route in T19, and setup 40 ps at global route, the loss that T18 showed.
 
 What was not checked

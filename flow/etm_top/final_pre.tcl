@@ -1,15 +1,19 @@
 # ROUTED SETUP ECO
-# Detailed routing costs the top setup that global route had met (run T18:
+# Detailed routing costs setup that global route had met (top run T18:
 # +0.1 ps at global route, -36.9 ps on the routed wires at SS). The final
 # stage times the routed top on its own extracted wires, and where setup
-# misses, repair may only swap cells on the failing paths to their SLVT
-# twins. A twin has the same outline and pins, so every routed wire stays
-# as it is and nothing is routed again. A swap that changes a cell's outline
-# or pins stops the stage.
+# misses, it swaps the cells of the failing paths to their SLVT twins. A
+# twin has the same outline and pins, so every routed wire stays as it is
+# and nothing is routed again. A twin with another outline or other pins
+# stops the stage.
 #
-# An ECO that adds or moves cells needs the detailed router on the routed
-# database, and in this flow that routes every net again (run T18's trial
-# started over on all 370,000 wires), so hold is repaired before routing.
+# The swaps are made here and not by repair_timing: its VT swaps on T18
+# went through the global router's incremental update, which took the
+# detailed wires off 169 nets. An ECO that adds or moves cells needs the
+# detailed router, which in this flow routes every net again on a routed
+# database (T18's trial restarted on all of them), so hold is repaired
+# before routing, and a cell whose output has less hold slack than
+# FINAL_ECO_HOLD_GUARD keeps its Vt.
 source $::env(KIT_DIR)/setRC.tcl
 
 proc eco_time {} {
@@ -19,9 +23,12 @@ proc eco_time {} {
   flow_read_spef $::build/eco.spef
 }
 
-proc eco_setup {} {
+proc eco_worst {side} {
   lassign $::env(KIT_CORNERS) slow fast
-  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow] max]]
+  if {$side eq "max"} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $slow] max]]
+  }
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $fast] min]]
 }
 
 # Outline and pin shapes of a master, to compare twins by.
@@ -37,38 +44,93 @@ proc eco_outline {master} {
   return [lsort $shapes]
 }
 
-eco_time
-flow_report_timing eco_before
-set setup [eco_setup]
-puts [format "eco: routed setup WNS %.1f ps at SS" $setup]
-if {$setup >= $::env(FINAL_ECO_SETUP_MARGIN)} {
-  puts "eco: nothing to repair"
-} else {
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getMaster]
+# The SLVT twin of a combinational LVT cell, or nothing.
+proc eco_twin {inst} {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_L$} $name -> base]} {
+    return ""
   }
-  # Repair marks the nets of a swapped cell for the global router, which
-  # must hold the design for that.
-  global_route -start_incremental
-  flow_restrict_cells $::env(REPAIR_SETUP_VTS)
-  repair_timing -setup -setup_margin $::env(FINAL_ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap"
-  global_route -end_incremental
-  set swapped 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      error "eco: repair added $name"
+  if {[$master isSequential] || [$master getType] ne "CORE" || [string match ICG* $name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  if {[eco_outline $master] ne [eco_outline $twin]} {
+    error "eco: $name and [$twin getName] differ in outline or pins"
+  }
+  return $twin
+}
+
+# Hold slack at the instance's outputs, the worst over corners.
+proc eco_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
     }
-    set old [dict get $before $name]
-    if {$old ne [$inst getMaster]} {
-      if {[eco_outline $old] ne [eco_outline [$inst getMaster]]} {
-        error "eco: $name went from [$old getName] to [[$inst getMaster] getName], another outline"
+  }
+  return $worst
+}
+
+# The ECO itself, run once the final stage has read the routed database.
+proc eco_setup_swaps {} {
+  global build block
+  eco_time
+  flow_report_timing eco_before
+  set setup [eco_worst max]
+  set hold [eco_worst min]
+  puts [format "eco: routed setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $setup $hold]
+  set margin $::env(FINAL_ECO_SETUP_MARGIN)
+  set swapped 0
+  set kept 0
+  for {set round 1} {$round <= 20 && [eco_worst max] < $margin} {incr round} {
+    # The paths are read in full before any other query, which would free
+    # them.
+    set on_paths {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack] {
+      set path [$path_end path]
+      if {$path eq "NULL"} continue
+      foreach pin [$path pins] {
+        if {$pin eq "NULL" || [$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && $inst ne ""} {
+          dict set on_paths [$inst getName] 1
+        }
       }
+    }
+    set candidates {}
+    foreach name [dict keys $on_paths] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set twin [eco_twin $inst]
+      if {$twin eq ""} continue
+      if {[eco_hold_slack $inst] < $::env(FINAL_ECO_HOLD_GUARD)} {
+        incr kept
+        continue
+      }
+      dict set candidates $name [list $inst $twin]
+    }
+    if {![dict size $candidates]} break
+    dict for {name pair} $candidates {
+      lassign $pair inst twin
+      $inst swapMaster $twin
       incr swapped
     }
+    puts [format "eco: round %d, %d cells swapped, setup WNS %.1f ps" $round [dict size $candidates] [eco_worst max]]
   }
-  puts "eco: $swapped cells swapped to their twins"
-  flow_report_timing eco_after
-  puts [format "eco: routed setup WNS %.1f ps at SS after the swaps" [eco_setup]]
+  puts [format "eco: %d cells swapped to SLVT, %d left for their hold slack; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" \
+    $swapped $kept [eco_worst max] [eco_worst min]]
+  if {$swapped} {
+    flow_report_timing eco_after
+  }
 }
+
+eco_setup_swaps

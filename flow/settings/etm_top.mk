@@ -114,8 +114,10 @@ export GRT_ITERATIONS := 10
 # of 65534 or 65535 after repair had removed a buffer), so the top takes one.
 export GRT_SETUP_ROUNDS := 1
 
-# ROUTED ECO
-# Where the routed top misses setup, the final stage swaps cells on the
-# failing paths to their SLVT twins, which keep the routed wires
-# (flow/etm_top/final_pre.tcl), until setup has this much in hand.
+# ROUTED SETUP ECO
+# Where the routed top misses setup, the final stage swaps cells of the
+# failing paths to their SLVT twins (flow/etm_top/final_pre.tcl) until
+# setup has this much in hand. A cell with less hold slack than the guard
+# at its outputs keeps its Vt.
 export FINAL_ECO_SETUP_MARGIN := 10
+export FINAL_ECO_HOLD_GUARD := 10
