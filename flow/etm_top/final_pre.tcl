@@ -12,8 +12,9 @@
 # detailed wires off 169 nets. An ECO that adds or moves cells needs the
 # detailed router, which in this flow routes every net again on a routed
 # database (T18's trial restarted on all of them), so hold is repaired
-# before routing, and a cell whose output has less hold slack than
-# FINAL_ECO_HOLD_GUARD keeps its Vt.
+# before routing. The margin that setup is repaired to also guards hold: a
+# cell whose outputs have less hold slack than FINAL_ECO_SETUP_MARGIN keeps
+# its Vt.
 source $::env(KIT_DIR)/setRC.tcl
 
 proc eco_time {} {
@@ -112,7 +113,7 @@ proc eco_setup_swaps {} {
       if {$inst eq "NULL"} continue
       set twin [eco_twin $inst]
       if {$twin eq ""} continue
-      if {[eco_hold_slack $inst] < $::env(FINAL_ECO_HOLD_GUARD)} {
+      if {[eco_hold_slack $inst] < $margin} {
         incr kept
         continue
       }

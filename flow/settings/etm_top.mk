@@ -117,7 +117,6 @@ export GRT_SETUP_ROUNDS := 1
 # ROUTED SETUP ECO
 # Where the routed top misses setup, the final stage swaps cells of the
 # failing paths to their SLVT twins (flow/etm_top/final_pre.tcl) until
-# setup has this much in hand. A cell with less hold slack than the guard
-# at its outputs keeps its Vt.
+# setup has this much in hand. A cell with less hold slack than this at its
+# outputs keeps its Vt.
 export FINAL_ECO_SETUP_MARGIN := 10
-export FINAL_ECO_HOLD_GUARD := 10
