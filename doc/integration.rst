@@ -130,7 +130,7 @@ Power
 The specification allows a static IR drop of 3% per rail inside the block, shared as 1.0% in each partition and 2.0% in the top grid.
 That figure assumes the sources that sign-off uses, so the chip must provide them.
 
-- VDD and VSS bumps on a 50 um pitch for each rail, fed into the block's M9 straps under each 16 um bump pad.
+- VDD and VSS bumps on a 50 um pitch for each rail, fed into every M9 strap of the bump's net under each 16 um bump pad (three straps of each net, since they alternate every 2.7 um).
 - A VDD and a VSS bump over the north macro cluster, which draws 13.7 mW.
 
 Any drop in the chip's grid and package above the bumps is outside the block's 3%.

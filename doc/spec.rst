@@ -421,7 +421,7 @@ Clock tree
 ----------
 
 The clk pin sits at the centre of the north edge, and each partition's clock pin at the centre of that partition's north edge, about 200 um of trunk away for all four.
-The trunk is our own H-tree of placed buffers on M6 and M7 with double width and spacing.
+The trunk is our own H-tree of placed buffers on M6 and M7 with a wide rule: twice the default spacing, and 0.16 um of width, the first entry of the technology's width table above twice the default, since the deck takes these layers only at an odd multiple of the minimum width.
 The top's registers and SRAMs are balanced to the partition registers.
 
 The chip tree taps our clock pin level with the neighbouring ingress pipeline and egress packet processor, whose latencies are already set.
@@ -473,13 +473,13 @@ Static IR drops of the two levels add, so the 3% per rail is shared out between 
      - M1 and M2 rails, M5 and M6 straps, supply pins on M6
    * - etm_top
      - 2.0%
-     - M8 and M9 mesh, via stacks down to the partitions' M6 pins and to the top strip's M5 and M6 straps
+     - M8 and M9 mesh (M9 straps of alternate nets every 2.7 um, M8 straps every 5.4 um), via stacks down to the partitions' M6 pins and to the top strip's M5 and M6 straps, M5 straps over the SRAMs every 1.08 um
    * - total per rail
      - 3.0%
      -
 
 The top grid is fed at bumps on a 50 um pitch for each rail.
-In sign-off the sources are points along the M9 straps under each 16 um bump pad, not one point for each bump.
+In sign-off the sources are points along every M9 strap of the bump's net under each 16 um bump pad, not one point for each bump.
 A VDD and a VSS bump stand over the north macro cluster.
 
 .. list-table::
