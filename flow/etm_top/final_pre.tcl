@@ -17,11 +17,15 @@
 # its Vt.
 source $::env(KIT_DIR)/setRC.tcl
 
+# The ECO times the routed wires by the route stage's own extraction. No
+# extraction runs here: it drops the router's patches from the database,
+# and on run T20 an ECO that extracted first left 18,078 M2 minimum-area
+# and over 4,000 corner-spacing misses, and four M2 shapes missing from the
+# GDS, in the final database. Swaps change no wire, so that SPEF holds.
 proc eco_time {} {
-  flow_extract $::build/eco.spef
-  flow_read_spef $::build/eco.spef
+  flow_read_spef $::build/7_route.spef
   flow_read_sdc_with_tree
-  flow_read_spef $::build/eco.spef
+  flow_read_spef $::build/7_route.spef
 }
 
 proc eco_worst {side} {
