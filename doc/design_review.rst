@@ -139,17 +139,17 @@ Each run below is recorded in runs/, and each figure is sign-off's own unless th
      - Run
      - Result
    * - R8
-     - partition P7, full sign-off run
-     - Met. Hold in mode shift at FF is +6.2 ps, the worst hold of any mode and corner. The scan shift simulation passes through all four chains of the routed partition. At the top (run T18) hold at FF misses by 4.1 ps in both modes, on the replication queue's SRAM inputs, so R8 is open there.
+     - partition P8 and top T20, full sign-off runs
+     - Partition met: +0.1 ps at FF is its worst hold in any mode and corner, shift included; the scan shift simulation runs on the routed chains of both levels (see the project's checks of the same ``make signoff``). Top met: hold +1.2 ps at FF in both modes, the worst being tx_ready into the partitions. Both figures are thin, and flat timing reads hold inside the hierarchy a few ps worse.
    * - R9
-     - partition P7, scripts/check_floorplan.py on the routed database
+     - partition P8, scripts/check_floorplan.py on the routed database
      - Met. 53.8% of the 11,160 um2 core after routing, inside the window of 52 to 56%.
    * - R10
-     - top T18, sign-off run with the feed points of scripts/bump_sources.tcl
-     - Not measured. The feed points stand on the M9 straps under each 16 um pad, 30 VDD and 27 VSS bumps on a 50 um grid, and match the routed top of run T18. Sign-off's IR check did not run there, because the workload fails on the top's final netlist (signoff/pending).
+     - top T20, full sign-off run with the feed points of scripts/bump_sources.tcl
+     - Met, thinly. Static drop 1.97% on VDD and 1.95% on VSS against the top's 2.0% share, both at partition supply pins (u_part1 and u_part3); T18's 21.6 um mesh read 3.2% and 3.6%. The feed points stand on every M9 strap of the bump's net under each 16 um pad, 30 VDD and 27 VSS bumps on a 50 um grid, 840 points in all.
    * - R11
-     - partition P7, full sign-off run (placement) and scripts/check_floorplan.py
-     - Met. Every cell lies within 12.4 um of a tap against 30, and the bank channel is 20 um.
+     - partition P8, full sign-off run (placement) and scripts/check_floorplan.py
+     - Met. Every cell lies within 12.42 um of a tap against 30, and the bank channel is 20 um.
    * - R12
-     - partition P7 and top T18, sign-off runs (clocks)
-     - Met. Partition port registers lie within 14.2 ps of the mean arrival at SS, 9.6 ps at TT and 10.1 ps at FF, against 55.5 ps. The top passes all 16 items of the clocks check, port skew in both modes at SS, TT and FF among them.
+     - partition P8 and top T20, sign-off runs (clocks)
+     - Met. Partition port registers lie within 13.8 ps of the mean arrival at SS, 9.3 ps at TT and 10.3 ps at FF, and the top's within 16.9, 14.0 and 13.8 ps, against 55.5 ps. The top passes all 16 items of the clocks check, port skew in both modes at SS, TT and FF among them.

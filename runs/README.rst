@@ -210,7 +210,58 @@ A record of each run that decided something is beside this table.
      - not routed
      - not recorded
      - top_clock.rst
+   * - P7
+     - etm_partition
+     - detailed route
+     - +2.9
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,056.6
+     - partition_route.rst
+   * - P8
+     - etm_partition
+     - detailed route
+     - -3.8
+     - -32.4
+     - +0.1
+     - 0
+     - 0
+     - 5,056.0
+     - partition_route.rst
+   * - T18
+     - etm_top
+     - detailed route
+     - -36.9
+     - -402.7
+     - -4.1
+     - 0
+     - 0
+     - 5,241.6
+     - top_route.rst
+   * - T19
+     - etm_top
+     - global route, after repair
+     - +20.9
+     - 0
+     - +20.0
+     - 0
+     - not routed
+     - 5,589.6
+     - top_route.rst
+   * - T20
+     - etm_top
+     - detailed route and routed ECO
+     - +10.1
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 5,600.2
+     - top_route.rst
 
 P1 ran at TX_SKID_DEPTH 4 and P2 at 2 (see skid_depth.rst).
-P1 to P4 and T1 to T10 ran on RTL before the freeze at commit c3d7def, and P5, T11 and T14 on the frozen RTL.
+P1 to P4 and T1 to T10 ran on RTL before the freeze at commit c3d7def, and every later run on the frozen RTL.
+P6 and T15 to T17 are in their records only. T20's figures are after the routed ECO of its final stage; before it, setup read -21.4 ps.
 The top's area counts its own cells only.

@@ -240,6 +240,28 @@ The drop peaks at store bank 3, with the grid fed over the 57 M6 pin shapes of e
 Both stand in signoff/pending with these figures.
 The top was built on P7's views, so a partition change now also means a new top.
 
+Run P8: the release run's partition
+-----------------------------------
+
+P8 is the partition that ``make signoff`` rebuilt from an empty build folder, on the same RTL, constraints and partition flow as P7.
+It did not come out the same: detailed routing went 7,087, 951 and on to 0 markers in 59 minutes against P7's 10,468, 1,272, 768, 11 and 0, and its timing moved with it::
+
+   route: setup WNS -3.8 ps, TNS -32.4 ps at SS, hold WNS 0.1 ps at FF
+   final: clk at SS, insertion 255.4 ps, skew 47.8 ps over 5957 sinks, mean 209.3 ps
+   final: clk at SS, 389 port registers, 0 outside 45 ps of the mean, worst +13.8 ps
+   final: clk at FF, insertion 167.7 ps, skew 36.7 ps over 5957 sinks, mean 134.3 ps
+
+Which stage first differs from P7 was not traced.
+Its full sign-off run (``signoff run signoff/etm_partition.toml --record``, about 17 minutes on six cores) passed 22 checks and ended::
+
+   FAIL  electrical  slew/func/FF and slew/shift/FF: 14 pins over; worst _47507_/A2 0.3297 ns (at most 0.32)
+   FAIL  slack       setup/func/SS: -0.003841 ns, u_port_arbiter.grant_register_onehot[8]_reg/QN to u_queue_table.head_next[208]_reg/D; 17 of 12510 endpoints miss
+   OPEN  clocks      slew/func/TT: 105.52 ps (at most 60), g_port[0].u_scheduler.deficit[17]_reg/CLK; 65 of 5945 pins over
+   OPEN  ir          drop/VDD: 1.1093 % (at most 1), 7.76 mV at u_store.g_bank[3].u_bank.u_macro
+
+Hold is +0.1 ps at sign-off. The two new misses stand in signoff/pending with these figures, and ``make signoff``'s own run of the partition then ended SIGNOFF OPEN, 24 passed.
+The routed setup ECO that the top's final stage runs would mend the setup miss, but it is not in the partition's final stage: adding it there changes the partition's views, and the top built on them would have to be built again.
+
 P7's two misses, read again
 ---------------------------
 

@@ -343,6 +343,60 @@ The swaps are therefore made by the stage's own loop (``flow/etm_top/final_pre.t
 On T18's routed database that took six rounds and 412 swaps (34 cells kept for their hold slack) to +10.5 ps at SS, hold at FF read -1.2 ps, and no net lost its wires.
 Hold therefore keeps 20 ps at the tree and at global route in T19, and setup 40 ps at global route, the loss that T18 showed.
 
+T19: the new grid and trunk rule through global route
+------------------------------------------------------
+
+T19 is T18's top on P7's views with the grid, trunk width and timing margins above (not yet the 25% slew margin), built from synthesis to global route to judge them before routing.
+The global route ended with no overflow (M7 1.1% used, M6 19.8%), and after repair::
+
+   grt_routed: setup WNS -29.3 ps, TNS -1026.6 ps at SS, hold WNS -5.4 ps at FF
+   grt_setup_1: setup WNS 39.0 ps, TNS 0.0 ps at SS, hold WNS 10.0 ps at FF
+   grt: clk at SS, insertion 419.4 ps, skew 89.1 ps over 6340 sinks
+   grt: setup WNS 20.9 ps, TNS 0.0 ps at SS, hold WNS 20.0 ps at FF
+
+It was not routed further: the release run's top, T20, is the same flow on the partition that run built.
+
+T20: the release run's top
+--------------------------
+
+T20 is the top that ``make signoff`` built from an empty build folder, on the views of P8.
+Global route ended with no overflow and, after repair, setup +40.2 ps at SS and hold +6.1 ps at FF, the worst hold being tx_ready into the partitions, which no top cell can pad.
+Detailed routing reached 0 markers (8,059 and 1,073 after its first two passes).
+The routed wires cost 61.6 ps of setup, more than T18's 37 ps, and the final stage's ECO swapped 197 cells to their SLVT twins in six rounds::
+
+   route: setup WNS -21.4 ps, TNS -164.2 ps at SS, hold WNS 4.9 ps at FF
+   eco: 197 cells swapped to SLVT, 0 left for their hold slack; setup WNS 10.1 ps at SS, hold WNS 0.7 ps at FF
+   final: setup WNS 10.1 ps, TNS 0.0 ps at SS, hold WNS 1.7 ps at FF
+   final: clk at SS, insertion 391.4 ps, skew 70.2 ps over 6340 sinks, mean 340.8 ps
+   final: clk at FF, insertion 257.5 ps, skew 44.4 ps over 6340 sinks, mean 220.9 ps
+   final: clk at SS, 70 port registers, 0 outside 45 ps of the mean, worst +13.1 ps
+
+The first final stage of T20 extracted the routed wires for its ECO before it wrote the database, and extraction drops the router's patches.
+Sign-off's routing check then found 18,078 M2 minimum-area misses and over 4,000 corner-spacing misses on M2 to M7, and its LVS check four M2 shapes of the database missing from the GDS.
+That first sign-off run of the top otherwise passed slack (setup and hold in both modes), electrical slew, IR drop (within the 2.0% share), power, clocks (16 of 16), structure with crd_data[38] listed, gate-level simulation, equivalence and crossings.
+The ECO now reads the route stage's SPEF, and ``make signoff`` ran again from the top's final stage.
+
+After the fix the final stage made the same 197 swaps and the same figures, and the database kept its patches.
+A sign-off run of the top with ``--record`` (six cores, about 30 minutes) and then ``make signoff``'s own run both ended with everything passing but::
+
+   OPEN  electrical  port_buffers: 1056 ports meet logic with no buffer or pad between: tx_data[0], ...
+   OPEN  levels      (make signoff's run) the partition's run is OPEN, which leaves the top open
+
+The ``--record`` run read FAIL for levels, since it met the partition's own ``--record`` run, made before P8's two new misses were listed.
+Among the passes: slack (setup +10.1 ps at SS, u_mcast_walker.entry_first_reg to the walk gate's enable; hold +1.2 ps at FF, tx_ready[9] into u_part2), IR drop (1.9713% on VDD at u_part1, 1.9511% on VSS at u_part3, 13.8 and 13.7 mV, over 450 and 390 feed points), DRC (0 markers outside the 18 rules that stock blocks break, on 174 of the die's 867 windows), LVS, routing, clocks (16 of 16, clock-pin slew at TT 35.1 ps), power (166.9 mW, of which 160.8 mW in the partitions and SRAMs), gate-level simulation, mutants, equivalence and crossings.
+The figures are in runs/signoff.csv.
+
+The project's checks of the same ``make signoff`` passed the floorplan and chain checks of both levels, the withdrawn-macro check, the scan shift through all 21 chains of the top and the four of the partition, the four-state simulation, the clock-tree check at SS and FF (insertion 391.4 ps and skew 61.7 ps across the hierarchy at SS), the SLVT share (3.5% with the four partitions) and the channels (9.936 um, no cells).
+Flat timing failed::
+
+   FAIL func SS setup: worst slack -3.8 ps
+   FAIL func FF hold: worst slack -14.3 ps
+   FAIL shift SS hold: worst slack -0.4 ps
+   FAIL shift FF hold: worst slack -14.4 ps
+
+The setup miss is P8's own.
+The worst hold runs from tx_ready[9] through the partition's input buffer into g_transmit[1].u_transmit.credit_return_reg of u_part2, whose clock arrives at 228.6 ps flat at FF, while the top's sign-off, timing the partition by its view, met the same path by 1.2 ps.
+
 What was not checked
 --------------------
 
@@ -351,3 +405,6 @@ What was not checked
 - In T15 to T17 the partition's clock tree arcs in its views come from its global route, so the hierarchy figures rest on them, as in T11 to T14. T18's come from the routed partition.
 - T17's detailed route was stopped in its first iteration, to leave the cores to T18.
 - T18's sign-off runs left out the function checks, rtl, gatesim and the project group.
+- T19 was not routed, and the ECO trials on T18's routed database were judged by the flow's own timing and an open-net count, not by sign-off.
+- Sign-off's DRC ran on 174 of T20's 867 windows, the ones that its seed draws.
+- The grid trials ran sign-off's own solver script on databases of the grid stage, which hold the partitions and SRAMs but no placed standard cells.

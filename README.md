@@ -6,34 +6,35 @@ It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, a
 
 The design is **not signed off**.
 The RTL is frozen at commit `c3d7def`: both levels pass the bench, coverage and mutants, and after this commit an RTL change needs a reason from a report, a review or a failing test.
-The partition is routed, filled and streamed to GDS (run P7), and its full sign-off run ends SIGNOFF OPEN: every check passes but two, clock-pin slew at TT on one leaf and static IR drop 0.11 points over its share, both listed in signoff/pending.
-The top is built on P7's views, routed to zero markers, filled and streamed to GDS (run T18). Its sign-off run so far covers timing, layout, LVS and structure only, and misses setup by 36.9 ps and hold by 4.1 ps, among other items in signoff/pending.
-Bench figures come from commit `c3d7def` and the bench of commit `f55e815`; flow and sign-off figures come from the runs named in the table, recorded in runs/ (P7 in runs/partition_route.rst, T18 in runs/top_route.rst), on the flow of commit `211e862`.
+`make signoff` ran from an empty build folder of a clean clone and rebuilt both levels to GDS (partition run P8, top run T20), then judged them. The clone moved to later commits while it ran, each changing only the top's flow and before the stages that read it: the partition ran on commit `10ecacc`, the top from synthesis to routing on `7b4a00b`, and the top's final stage on `b0e5666`, whose earlier stages are the same. A first pass of sign-off was stopped when the top's final stage was found to drop the router's patches, and `make signoff` then ran again in the same clone, which redid the top's final stage, both sign-off runs and the project's checks.
+The partition's sign-off run ends SIGNOFF OPEN: everything passes but four items in signoff/pending, setup by 3.8 ps, 14 slews at FF, clock-pin slew at TT on one leaf and static IR drop 0.11 points over its share.
+The top's sign-off run ends SIGNOFF OPEN as well: setup +10.1 ps and hold +1.2 ps in both modes at SS, TT and FF, static IR drop 1.97% against the top's 2.0% share, DRC, LVS, routing, clocks, power, function and logic pass; open are the tx ports without a buffer of the top's own (signoff/pending) and the levels check, which the partition's open run leaves open. Flat timing across the hierarchy fails (see Open).
+Bench figures come from commit `c3d7def` and the bench of commit `10ecacc`; flow and sign-off figures come from the runs named in the table, recorded in runs/ (P8 in runs/partition_route.rst, T20 in runs/top_route.rst) and in runs/signoff.csv.
 
-![Top level after routing, run T18](runs/images/etm_top_final.png)
+![Top level after routing, run T20](runs/images/etm_top_final.png)
 
 ## Targets and results
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | partition +3.5 ps setup, +6.2 ps hold; top **-36.9 ps** setup at SS (34 endpoints), **-4.1 ps** hold at FF (7 endpoints) | P7 and T18 sign-off |
+| Core clock | 900 MHz (1.111 ns) at SS | partition **-3.8 ps** setup (17 endpoints), +0.1 ps hold; top +10.1 ps setup, +1.2 ps hold in both modes | P8 and T20 sign-off |
 | Unicast fabric input to scheduler-eligible | at most 8 cycles | 5 | bench, `+test=latency` |
 | Grant to transmit output | at most 7 cycles | 4 | bench, `+test=latency` |
 | Dequeue rate under sustained load | 1.0 per cycle per partition | 1.000 | bench, `+test=workload` |
-| Partition size (estimate) | 24,000 cells | 31,758 cells at synthesis | run P7 |
-| Top size (estimate) | 17,000 cells of its own | 27,568 cells at synthesis | run T18 |
+| Partition size (estimate) | 24,000 cells | 31,758 cells at synthesis | run P8 |
+| Top size (estimate) | 17,000 cells of its own | 27,568 cells at synthesis | run T20 |
 | TX_SKID_DEPTH | 2 to 6, planned 4 | 2 | runs/skid_depth.rst |
-| Partition utilization | 54% after routing | 53.8% routed (core 112.32 x 99.36 um) | P7, scripts/check_floorplan.py |
-| Channels between partitions | at most 12 um, no cells | 9.7 to 10.2 um | scripts/check_floorplan.py (run T2) |
-| Scan chains | at most about 1,600 flops | 1,487 (partition), shift simulation passes on all four routed chains | P7, scripts/scan_shift_sim.py |
-| SLVT share | at most 32% of cells | 3.6% (partition, routed) | P7, scripts/check_slvt_share.py |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | 254.1 ps in the routed partition at SS; 427.1 ps across the routed hierarchy at SS | P7, T18 (flow's own) |
-| Clock skew | 80 ps per partition, 100 ps across | 45.9 ps in the routed partition at SS; 88.2 ps across the routed hierarchy at SS | P7, T18 (flow's own) |
-| Port registers around the mean arrival | within 45 ps | within 14.2 ps (partition) at SS, TT and FF; the top passes sign-off's port-skew items in both modes | P7 and T18 sign-off |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | **91.3 ps** on 64 of 5,945 partition pins | P7 sign-off |
-| Setup and hold at SS and FF, both modes | no negative slack | partition met at SS, TT and FF in both modes; top misses setup in func at SS and hold at FF in both modes | P7 and T18 sign-off |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition **1.109%** VDD, 0.927% VSS; top not measured, since the workload fails on its final netlist | P7 and T18 sign-off |
-| DRC, LVS, antennas | clean | partition clean (DRC on the deck's 36 drawn windows; the kit has no antenna rules); top LVS clean, **DRC fails** on the clock trunk's wide wires (M7.W.2 and others) | P7 and T18 sign-off |
+| Partition utilization | 54% after routing | 53.8% routed (core 112.32 x 99.36 um) | P8, scripts/check_floorplan.py |
+| Channels between partitions | at most 12 um, no cells | 9.9 um, no cells | T20, scripts/check_channels.py |
+| Scan chains | at most about 1,600 flops | 1,487 (partition) and 1,580 (top); the shift simulation passes through all 21 chains of the routed top, the partitions' own among them | P8 and T20, scripts/scan_shift_sim.py |
+| SLVT share | at most 32% of cells | 3.6% (partition), 3.3% (top), 3.5% with the four partitions | P8 and T20, scripts/check_slvt_share.py |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | 255.4 ps in the routed partition at SS; 391.4 ps across the routed hierarchy at SS | P8, T20 (flow's own) |
+| Clock skew | 80 ps per partition, 100 ps across | 47.8 ps in the routed partition at SS; 70.2 ps across the routed hierarchy at SS | P8, T20 (flow's own) |
+| Port registers around the mean arrival | within 45 ps | within 13.8 ps (partition) and 13.8 ps (top) at SS and FF; sign-off's port-skew items pass at both levels | P8 and T20 |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | partition **105.5 ps** on 65 of 5,945 pins; top within | P8 and T20 sign-off |
+| Setup and hold at SS and FF, both modes | no negative slack | partition misses setup by 3.8 ps in func at SS; top met in both modes at SS, TT and FF | P8 and T20 sign-off |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition **1.109%** VDD, 0.927% VSS; top 1.97% VDD, 1.95% VSS, at partition supply pins | P8 and T20 sign-off |
+| DRC, LVS, antennas | clean | partition clean (DRC on the deck's drawn windows; the kit has no antenna rules); top DRC clean (deck on 174 of 867 windows; no marker outside the 18 rules that stock blocks break), LVS clean | P8 and T20 sign-off |
 
 ## Closed and open
 
@@ -41,20 +42,21 @@ Closed:
 - Specification, interface and review table (doc/), with three protocol models (`make model`): the pointer pipeline, the link protocol and the credit and multicast-space loops. They pass and their broken variants fail.
 - RTL of both levels at full size, one module per file, frozen at `c3d7def`.
 - Credit accounting (outstanding credits against fill_threshold), separate unicast and multicast shares with the walker's space check, head initialisation after core reset with empty-group and walk-limit counters, and head_write_mark for the group-change procedure (review rows R16 to R19).
-- Self-checking testbench with reference model, twelve runs with seven directed steps: four for R16 to R19, one for a multicast_threshold below 3, one for the last descriptor that head_write_mark counts, and one for deficit charges that meet a refill. Coverage (100% of lines at both levels, 100% and 99.7% of branches) and mutants (28 of 30 and 30 of 30 caught) pass at both levels, and CI runs them.
+- Self-checking testbench with reference model, twelve runs with seven directed steps. Coverage (100% of lines at both levels, 100% and 99.7% of branches) and mutants pass at both levels, and CI runs them. The bench leaves scan_out unchecked outside shift, since netlists with chains drive it; the four-state check keeps it known.
 - Constraints by mode for both levels, with partition budgets derived from the top's boundary.
-- Flow of the partition from synthesis to GDS and its views (run P7), with its full sign-off run (runs/partition_route.rst, runs/signoff.csv). The project's routed-partition checks pass on it: utilization, pins, chains and layers (scripts/check_floorplan.py), scan shift through all four chains, SLVT share and withdrawn macro.
-- Flow of the top to GDS on P7's views (run T18), with its own clock trunk, steering fences and scan chains that never end on a synchronizer's first stage. Its detailed route reached zero markers in 99 minutes on eight threads.
-- Feed points under the top's bumps for sign-off's IR drop (scripts/bump_sources.tcl, review row R10).
+- `make signoff` from a clean clone, to GDS at both levels, with both sign-off runs and the project's checks (runs P8 and T20). The project's checks pass on that build, floorplan, chains, scan shift through all 21 chains, four-state simulation, clock tree, SLVT share, channels and withdrawn macro, but flat timing (see Open).
+- The top's grid: M9 straps of alternate nets every 2.7 um fed on every strap under each bump pad, M8 straps of 2.0 um, SRAM straps, and via stacks whose M7 pads meet the deck's width (review row R10). IR at the top went from 3.6% (T18) to within the 2.0% share.
+- The top's clock trunk on the technology's 0.16 um width (T18's M6.W.3 and M7.W.3 on the former double width).
+- A routed setup ECO in the top's final stage, which swaps cells of failing paths to their SLVT twins so that no wire changes (T20: -21.4 ps to +10.1 ps with 197 swaps).
 - Withdrawn-macro check (fakeregfile_128x64) on every netlist and database, and the four-state simulation, both in CI.
 
 Open:
-- Two partition sign-off misses, in signoff/pending: clock-pin slew at TT of 91.3 ps against 60 on 64 pins of one leaf, and static IR drop of 1.109% on VDD against the partition's 1.0% share, at store bank 3. Each needs a partition change, and with it a new top, since the top is built on P7's views.
-- The top's sign-off misses, in signoff/pending: setup on the walker's accounting paths and hold at the replication queue's SRAM inputs, which need a timing ECO on the routed database; four slews over 0.32 ns; the tx ports that meet partition pins unbuffered; crd_data[38] constant without a listed reason; and the power and IR checks, whose workload fails on the final netlist because the bench expects the top's scan_out tied low as in the RTL.
-- The top's DRC fails on its wide-rule clock wires (M7.W.2, 296 markers, with M6.W.3 and M7.W.3, on 174 of 867 windows), in signoff/pending. Its function and logic checks beyond size, equivalence and crossings (which pass on T18), and the clock-tree check on both routed databases, are not run.
-- Flat timing across the hierarchy (scripts/flat_timing.sh on P7 and T18 with both SPEFs) fails: setup -36.9 ps at SS in func, the top's walker paths as above; hold -6.4 ps at FF in both modes at the replication queue's SRAM inputs, and -1.9 ps at SS in func from scan_in[17] to the core reset synchronizer.
-- A proposal not yet applied: a minimum input delay of about -15 ps on the partition's tx_ready budget, so that the partition repairs that hold itself and the top can be balanced at SS.
-- `make signoff` from a clean checkout has not been run, and the runs that cover review findings R8 to R12 are named in the review only for the partition so far.
+- The partition of the release run, P8, came out of the same inputs as P7 with other results, and misses setup by 3.8 ps on 17 endpoints and Liberty's 0.32 ns slew at FF on 14 pins, where P7 met both; the partition's final stage has no routed ECO yet. In signoff/pending.
+- The partition's clock-pin slew at TT (105.5 ps against 60 on 65 pins of one leaf): a trial with at most 12 sinks a leaf left 6 pins over 75 ps at SS at global route against 118. Its IR drop at bank 3 (1.109% against 1.0%): a trial of the grid with the banks' own M5 straps read 0.353% there. Neither is in a partition yet; each needs a new partition and then a new top.
+- Flat timing across the hierarchy (scripts/flat_timing.sh on P8 and T20 with both SPEFs) fails: setup -3.8 ps at SS in func (the partition's own miss), hold -14.3 ps at FF in func and -14.4 ps in shift from tx_ready into the partitions' transmit registers, and -0.4 ps at SS in shift. The top's own sign-off, with the partition's timing view, meets that tx_ready hold by 1.2 ps, so the view and the flat netlist disagree by about 15 ps there. A proposal not yet applied: a minimum input delay of about -15 ps on the partition's tx_ready budget, so that the partition repairs that hold itself.
+- The top's IR drop keeps only 0.03 points of its 2.0% share, and its hold 1.2 ps.
+- The tx ports meet partition pins at the die edge with no buffer between (electrical port_buffers, in signoff/pending): the partitions stand at the south edge as the plan places them, with their own buffers at the pins.
+- The flow's stamps leave REPAIR_ settings out of the placement stage, which reads REPAIR_SLEW_MARGIN, so changing it alone does not redo placement.
 - Mutant survivors at the partition's draw: a bank read enable stuck at 1, the admission term of the link-array write enable and the link array's reset enable. Each changes state that no later read uses, so the bench cannot see them at the ports (the verification plan in the specification gives the reasoning). One branch of the steering unit (enq_valid high with enq_ready low outside reset) is not reached, since enq_ready falls and rises with the unit's reset and test_mode is static.
 - Both levels are over their cell estimates, the top by 62% since the per-port credit and space accounting.
 - The locked `cells` settings (48,000 and 34,000) are twice the requirements' estimates (24,000 and 17,000); signoff/pending lists this.
