@@ -68,7 +68,19 @@ The trunk now runs on M6 and M7 from end to end, with under 1 um of M2 on any of
    eco: 0 cells swapped to SLVT, 0 left for their hold slack; setup WNS 11.2 ps at SS, hold WNS 4.4 ps at FF
 
 Setup was above the ECO's 10 ps margin, so the final stage swapped nothing.
-The partition pins still spread by 10.9 ps after detailed routing, against 1.4 ps at global route; we have not traced that spread.
+The partition pins still spread by 10.9 ps after detailed routing, against 1.4 ps at global route.
+We traced it afterwards on T24's routed database (7_route.odb and its SPEF, rising edge at SS, one report_checks to each partition clock pin)::
+
+   u_part0/clk 147.4 ps   trunk to west arm 22.2, west arm 37.6, wire 7.5, clock_partition_0 27.6
+   u_part1/clk 150.1 ps   trunk to west arm 22.2, west arm 37.6, wire 8.9, clock_partition_1 27.7
+   u_part2/clk 159.0 ps   trunk to east arm 27.2, east arm 39.2, wire 10.3, clock_partition_2 28.4
+   u_part3/clk 155.1 ps   trunk to east arm 27.2, east arm 39.2, wire 7.4, clock_partition_3 27.5
+
+Of the 11.6 ps between u_part0 and u_part2 in this session, 5.0 ps lies in the root net's wire to the east arm, 1.6 ps in the east arm itself and 2.9 ps in the wire to clock_partition_2.
+The root net runs on M6 at y 119.04 um, 1.4 um below the band that global route held back, for all 124 um of its east half; its west half runs 89 um there and 34 um inside the band at y 124.22 um.
+The two halves have nearly the same resistance in the SPEF (1,868 and 1,836 ohm) and Elmore delays of 19.2 and 17.8 ps, so Elmore's sum gives 1.4 of the 5.0 ps that OpenSTA reports; we have not split the rest, which comes with a slower slew at the east arm's input (90.2 against 78.9 ps).
+The east arm also drives a heavier tap of the top's own tree (a BUFx12f against a BUFx4 on the west arm, 1.8 fF more).
+We did not change the flow for it: the hierarchy's skew keeps 29.6 ps of its 100 ps limit, and a change would need a new release run.
 
 .. list-table::
    :header-rows: 1
