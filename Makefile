@@ -113,10 +113,20 @@ bump-sources: $(top_final).odb
 
 # The hand-off follows the checks and runs sign-off's parasitics check in a folder of its own.
 # `make release` is `make signoff` with a second run at each level beside the
-# first, `signoff run --release --record` in build/signoff/LEVEL-release: the
-# release bars, with the figures written to runs/signoff.csv. The top's levels
-# check reads the partition's run in build/signoff/etm_partition.
-.PHONY: signoff release
+# first, `signoff run --release` in build/signoff/LEVEL-release: the release
+# bars, with the figures compared against the committed runs/signoff.csv.
+# The signoff command refuses --record in a release run, so `make record`
+# writes runs/signoff.csv in runs of their own, after a change that moves the
+# figures. The top's levels check reads the partition's run in
+# build/signoff/etm_partition.
+.PHONY: signoff release record
+record: layouts
+	@mkdir -p build/signoff
+	for level in $(PART) $(TOP); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$level-record \
+	    > build/signoff/$$level-record.log 2>&1; tail -n 1 build/signoff/$$level-record.log; \
+	done
+
 signoff release: layouts
 	ODB=$(top_final).odb OUT=build/$(TOP)/bump_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	cmp build/$(TOP)/bump_sources.toml $(bump_sources) || { echo "$(bump_sources) does not match the top's layout: make bump-sources"; exit 1; }
@@ -124,7 +134,7 @@ signoff release: layouts
 	status=0; \
 	for level in $(PART) $(TOP); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 & plain=$$!; \
-	  $(if $(filter release,$@),signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --record --out build/signoff/$$level-release \
+	  $(if $(filter release,$@),signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$level-release \
 	    > build/signoff/$$level-release.log 2>&1 & release=$$!; wait $$release || status=1;) \
 	  wait $$plain || status=1; \
 	  tail -n 1 build/signoff/$$level.log $(if $(filter release,$@),build/signoff/$$level-release.log); \
