@@ -141,12 +141,12 @@ The closure of both levels changed the partition's views and the top's boundary,
      - The top's sign-off, timing the partitions by their views, met hold from tx_ready into a partition's transmit registers by 1.2 ps at FF, where flat timing of both netlists read -14.3 ps (runs P8 and T20). write_timing_model builds an input's hold arc without the derates, from an ideal clock slew and with the view's driving cell counted again, so the arc was 14.4 ps short. The top's hold repair trusted it, and the block would have missed hold inside.
      - serious
      - The abstract stage measures each input's setup and hold arcs again with the derates in force, from the first load inside, and the clock pin takes the top tree's slew. Flat timing runs one corner a session, as sign-off does. The top's hold repair then pads each tx_ready between the top's own buffer and the partition pin.
-     - top sign-off and scripts/flat_timing.sh on P10 and T24: the top's worst setup, tx_ready[7] into u_part1, reads +11.3 ps by the view and flat setup +13.2 ps at SS; flat hold +4.4 ps at FF
+     - top sign-off and scripts/flat_timing.sh on the release run, P11 and T25: the top's worst setup, tx_ready[7] into u_part1, reads +11.3 ps by the view and flat setup +13.2 ps at SS; flat hold +4.4 ps at FF
    * - R21
      - The buffers of the 1,056 tx_ ports stand in a strip of four rows below the partitions, 1.08 um high, with a pin column every 0.42 um. The core grid's M5 straps, every 5.4 um, would cross pin columns there, and the core grid's M9 mesh reaches the strip only through the partitions' own straps.
      - minor
      - The strip below each partition has a grid of its own: rails on its rows, short M5 straps midway between two pin columns every fourth pin, an M6 pair along the strip, and stacks from the M6 pair to every M9 strap above it.
-     - check_power_grid in the grid stage, and the top's IR check in sign-off (T24: 1.934% on VDD, 1.927% on VSS)
+     - check_power_grid in the grid stage, and the top's IR check in sign-off (release run T25: 1.934% on VDD, 1.927% on VSS)
    * - R22
      - A register of the top's own on each tx_ port would add one cycle to the dequeue latency, and on a valid and ready link it needs a skid entry beside it, so that tx_ready stays registered. That is 130 flops in each of the 16 ports, about 2,100 in all, which have no room in a strip 1.08 um high. The ports are not registered again.
      - minor
@@ -166,17 +166,17 @@ Each run below is recorded in runs/, and each figure is sign-off's own unless th
      - Run
      - Result
    * - R8
-     - partition P10 and top T24, full sign-off runs, and scripts/flat_timing.sh on both
+     - release run: partition P11 and top T25, full sign-off runs, and scripts/flat_timing.sh on both
      - Partition met: +0.9 ps at FF is its worst hold in any mode and corner, shift included; the scan shift simulation passes on the routed chains of both levels. Top met: hold +4.4 ps at FF in both modes, into head bank 2. Flat timing meets hold by 4.4 ps in func and 5.3 ps in shift at FF. All of these are thin.
    * - R9
-     - partition P10, scripts/check_floorplan.py on the routed database
+     - release run: partition P11, scripts/check_floorplan.py on the routed database
      - Met. 53.8% of the 11,160 um2 core after routing, inside the window of 52 to 56%.
    * - R10
-     - top T24, full sign-off run with the feed points of scripts/bump_sources.tcl
+     - release run: top T25, full sign-off run with the feed points of scripts/bump_sources.tcl
      - Met, thinly. Static drop 1.934% on VDD and 1.927% on VSS against the top's 2.0% share, both at partition supply pins (u_part1 and u_part3); T18's 21.6 um mesh read 3.2% and 3.6%. The feed points stand on every M9 strap of the bump's net under each 16 um pad, 30 VDD and 27 VSS bumps on a 50 um grid, 840 points in all.
    * - R11
-     - partition P10, full sign-off run (placement) and scripts/check_floorplan.py
+     - release run: partition P11, full sign-off run (placement) and scripts/check_floorplan.py
      - Met. Every cell lies within 12.42 um of a tap against 30, and the bank channel is 20 um.
    * - R12
-     - partition P10 and top T24, sign-off runs (clocks)
+     - release run: partition P11 and top T25, sign-off runs (clocks)
      - Met. Partition port registers lie within 9.9 ps of the mean arrival at SS, 8.9 ps at TT and 8.5 ps at FF, and the top's within 12.4, 13.7 and 14.8 ps, against 55.5 ps. The top passes all 16 items of the clocks check, port skew in both modes at SS, TT and FF among them.

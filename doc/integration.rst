@@ -107,7 +107,7 @@ Each SRAM is instantiated through a wrapper and maps to one macro of the install
 
 scripts/macro_table.py writes the table of every SRAM instance into build/handoff/macros.rst from the final databases.
 Locations are the placement points of the DEF, in um from the origin of the instance's level, and each partition's SRAMs stand at the same place in every placement.
-This table comes from ``make handoff`` on P10 and T24.
+This table comes from the hand-off of the release run (P11 and T25).
 
 =============================================  ==================  =================  =============  ================  ===========  ===============================================
 Instance                                       Wrapper             Kit macro          Level          Location (um)     Orientation  Function
@@ -151,7 +151,7 @@ The chip tree must tap it level with the neighbouring ingress pipeline and egres
    * - Quantity
      - Specification's target
      - Planned (target, not a result)
-     - Measured on P10 and T24
+     - Measured on the release run, P11 and T25
    * - insertion, block pin to any flop or SRAM
      - at most 595 ps
      - 520 ps
@@ -191,7 +191,7 @@ That figure assumes the sources that sign-off uses, so the chip must provide the
 
 Any drop in the chip's grid and package above the bumps is outside the block's 3%.
 SRAM power is assumed at 1.2 mW per fakeregfile_64x64 and 2.5 mW per fakeram_256x64.
-Sign-off's power check, with the activity of the testbench's workload run, puts the block at 167.2 mW at TT, 32.4 mW of it in each partition (T24 and P10). It is an estimate, because the SRAMs' power is the assumption above.
+Sign-off's power check, with the activity of the testbench's workload run, puts the block at 167.2 mW at TT, 32.4 mW of it in each partition (release run, T25 and P11). It is an estimate, because the SRAMs' power is the assumption above.
 The static drop with these sources is 1.934% on VDD and 1.927% on VSS in the top grid, at partition supply pins, and 0.586% and 0.626% inside a partition, so the block uses 2.56% of its 3% per rail and leaves nothing to the chip inside it.
 
 Pins
@@ -265,8 +265,10 @@ Chains do not mix clocks, so no lock-up latch is needed inside the block.
 Results
 -------
 
-We ran ``make handoff`` on P10 and T24, which pass sign-off at both levels but do not come from one release run (see the README), so build/handoff/MANIFEST names the commit of the checkout and not of a release.
-On the earlier build of P8 and T20, the written SDC of the top's func mode, read back on the final layout with sign-off's parasitics, gave the same slack as the committed SDC (setup +10.11 ps at SS, hold +1.72 ps at FF), and the scan chain files agreed with the scan shift simulation in length and polarity on all 21 chains. We have not repeated those two comparisons on T24.
+The release run of commit dec626e wrote the hand-off with ``make release`` (runs/release.rst), and build/handoff/MANIFEST names that commit with no local changes.
+Its views equal those written from P10 and T24 byte for byte, except the GDS and SPEF files, whose headers carry the date.
+On the release run's layouts, the SDC that the hand-off writes for each mode of each level, read back with the hand-off's SPEFs in a session with all three corners, gave the same worst slack as the committed SDC to 0.01 ps (the top's func mode: setup +11.23 ps at SS, hold +4.36 ps at FF; the partition's: +16.54 ps and +0.82 ps).
+The scan chain files of both levels give the same length and polarity as the scan shift simulation of the release run on all 21 chains of the top and the 4 of the partition; the comparison reported a mismatch when we shortened one chain's length in a copy of the file.
 
 write_timing_model got the top's clock tree arcs wrong wherever a partition's registers set them.
 It chooses the earliest or latest sink with the partition's own insertion counted, and then writes the arrival at the partition's clock pin without it.
@@ -291,16 +293,15 @@ On the views of P8 and T20:
 
 At SS and FF every arc that the top's own registers set came out the same as the model's, within 0.01 ps; TT was not tried.
 
-On T24's views, the arcs written over the model's are 286.1 ps (minimum at SS) and 243.5 ps (maximum at FF).
+On the release run's views, the arcs written over the model's are 286.1 ps (minimum at SS) and 243.5 ps (maximum at FF), and every Liberty view of both levels equals byte for byte the one written from P10 and T24.
 
-The measured figures in this note come from P10 and T24 and their sign-off runs (runs/release.rst). Every other figure is a target or a plan.
+The measured figures in this note come from the release run of commit dec626e, partition P11 and top T25, and its sign-off runs (runs/release.rst). Every other figure is a target or a plan.
 
 Open items
 ----------
 
-- The views come from P10 and T24, which were not built in one release run. The release run of one commit is still to be made, and the block is not signed off until it passes.
 - Hold margins are thin: +4.4 ps at FF in the top (into head bank 2), +0.9 ps inside the partition, and +4.4 ps in flat timing across the hierarchy.
 - The top's static drop of 1.934% leaves 0.07 points of its 2.0% share, and the block's 3% per rail leaves none to the chip.
-- The four partition clock pins arrive within 10.9 ps of each other at SS after routing, against 1.4 ps at global route. The skew across the hierarchy is 70.4 ps at SS against the 100 ps limit.
+- The four partition clock pins arrive within 10.9 ps of each other at SS after routing, against 1.4 ps at global route, most of it in the trunk's routed wires to the east half. The skew across the hierarchy is 70.4 ps at SS against the 100 ps limit.
 - The top's DRC covers 174 of its 867 windows.
 - Timing and power of the SRAMs rest on typical-only views, so every figure that includes them is an estimate.

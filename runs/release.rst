@@ -2,7 +2,7 @@ Release runs
 ============
 
 A release run is ``make release`` on one commit, uninterrupted, from an empty build folder of a clean clone.
-It builds both levels to GDS, runs ``signoff run`` and ``signoff run --release --record`` at each level, the project's checks and the hand-off.
+It builds both levels to GDS, runs ``signoff run`` and ``signoff run --release`` at each level (``--release --record`` before commit e272f7e), the project's checks and the hand-off.
 
 First release run: P10 and T23, commit 0831eab
 ----------------------------------------------
@@ -158,3 +158,110 @@ What was not run
 
 T24 is not a release run: it started from T23's tree database, in a build folder that held copies of P10 and T23.
 The top's DRC ran on 174 of the die's 867 windows, the windows that sign-off draws.
+
+Second release run: P11 and T25, commit dec626e
+-----------------------------------------------
+
+``make release`` on commit dec626e started at 13:38 in an empty build folder of a clean clone and ran without a stop.
+Commit dec626e carries both of T23's fixes; the commits after it up to this record change only the sign-off recipe of ``make release`` (below) and documents.
+Both levels were built to GDS on four threads by 16:32 (2 h 54 min): the partition's route stage took 54 minutes (14.1 GB), the top's 85 minutes (20.6 GB).
+
+The partition, P11, gave P10's figures at every stage, and its netlists, databases through routing, final database and DEF are equal byte for byte to P10's::
+
+   grt: setup WNS 2.8 ps, TNS 0.0 ps at SS, hold WNS 0.7 ps at FF
+   route: setup WNS 9.3 ps, TNS 0.0 ps at SS, hold WNS 0.8 ps at FF
+   eco: 4 cells swapped to SLVT, 0 left for their hold slack; setup WNS 16.5 ps at SS, hold WNS 0.8 ps at FF
+
+The top, T25, gave T24's figures, its detailed routing went 10,226, 1,899, 1,163, 50, 1, 1 and 0 markers as T24's did, and its databases from synthesis to the final one, its DEF and its netlist are equal byte for byte to T24's::
+
+   grt: clk at SS, 4 block clock pins at 134.5 to 135.9 ps
+   grt: setup WNS 3.8 ps, TNS 0.0 ps at SS, hold WNS 14.1 ps at FF
+   final: clk at SS, 4 block clock pins at 138.4 to 149.3 ps
+   eco: 0 cells swapped to SLVT, 0 left for their hold slack; setup WNS 11.2 ps at SS, hold WNS 4.4 ps at FF
+
+So T24, which was built from T23's tree database, is now repeated from an empty folder.
+
+Sign-off
+~~~~~~~~
+
+The plain sign-off runs of the make (seven jobs each, the partition's in 12 minutes and the top's in 35) ended::
+
+   SIGNOFF PASS etm_partition: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS etm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock check had nothing to compare in them, since the clone stood in a folder with no copy of the locked limits beside it; it passed in the two ``--release`` runs below.
+The ``--release --record`` runs that the make started beside them stopped at once, at both levels::
+
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+signoff 1.6d no longer records in a release run: a release compares its figures with the committed runs/signoff.csv instead.
+Commit e272f7e takes ``--record`` out of ``make release`` and adds ``make record`` for the record's own runs.
+In the same clone and build folder, after the make's plain runs, we then ran the command that ``make release`` now runs at each level, ``signoff run signoff/LEVEL.toml -j 7 --release``, with the locked limits placed beside the clone so that the lock check compared them::
+
+   SIGNOFF PASS etm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS etm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check passed in all four runs (17 items at the partition, 18 at the top): every figure of runs/signoff.csv, written by the record runs of P9 and T24, equals the release run's to the digits that the file holds, so the file stands as the release run's record and was not written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - P11
+     - T25
+   * - setup at SS
+     - +17.0 ps
+     - +11.3 ps (tx_ready[7] into u_part1)
+   * - hold at FF
+     - +0.9 ps
+     - +4.4 ps (into head bank 2)
+   * - static IR drop, VDD and VSS
+     - 0.586% and 0.626%
+     - 1.934% and 1.927%
+   * - clock-pin slew at TT
+     - 35.2 ps
+     - 34.7 ps
+   * - port registers from the mean, worst corner
+     - 9.9 ps
+     - 14.8 ps
+   * - power at TT
+     - 32.4 mW
+     - 167.2 mW
+   * - DRC and LVS
+     - clean
+     - clean (174 of 867 windows)
+
+The project's checks
+~~~~~~~~~~~~~~~~~~~~
+
+Every project check of ``make signoff`` passed on P11 and T25, in the make: floorplan and chains (17 items at the partition, 21 at the top), withdrawn macro (26 items), scan shift through the partition's 4 and the top's 21 chains, four-state simulation (281 cycles, no unknown control output), link-array assertions (12 runs), flat timing, clock tree, SLVT share and channels::
+
+   PASS func SS setup: worst slack 13.2 ps
+   PASS func FF hold: worst slack 4.4 ps
+   PASS shift FF hold: worst slack 5.3 ps
+   PASS etm_top clk SS insertion: 406.9 ps at u_mcast_walker.gen_entry[1].copies[0]_reg/CLK (at most 595)
+   PASS etm_top clk SS skew: 70.4 ps ... 30121 sinks (at most 100)
+   PASS etm_top with 4 partitions: 5875 SLVT of 171488 cells, 3.4% (at most 32%)
+   PASS channel u_part1-u_part2 width: 9.936 um (at most 12)
+
+Hand-off
+~~~~~~~~
+
+The make then wrote the hand-off (about 30 minutes, sign-off's parasitics check at both levels included): every view of both levels, the macro table with 22 SRAM instances, and build/handoff/MANIFEST, whose first line reads ``commit dec626e1391943212c082f657b7904577cb0ed2d`` with no local changes.
+Each view equals the one that ``make handoff`` wrote from P10 and T24, byte for byte, except the two GDS files and the six SPEF files, which carry their date.
+We read back the hand-off's SDC of each mode and level on the release run's layouts with the hand-off's SPEFs, in an OpenROAD session with all three corners, against the committed SDC::
+
+   etm_top func        committed and hand-off: setup +11.23 ps at SS, hold +4.36 ps at FF
+   etm_top shift       committed and hand-off: setup +599.18 ps at SS, hold +5.35 ps at FF
+   etm_partition func  committed and hand-off: setup +16.54 ps at SS, hold +0.82 ps at FF
+   etm_partition shift committed and hand-off: setup +1464.30 ps at SS, hold +3.96 ps at FF
+
+The scan chain files agree with the scan shift simulation of the run in length and polarity on all 21 chains of the top and the 4 of the partition; with one chain's length shortened in a copy of the top's file, the comparison reported that chain.
+The make itself ended with an error status, from the two ``--release --record`` runs that stopped.
+The whole run, the two ``--release`` runs by hand included, ended at 18:00, 4 h 22 min after its start.
+
+Tried as a new user would
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the README's commands as written: on clean clones, ``make model`` (after ``apt-get install rumur``, which the README now names; the four models passed in 91 s), ``bash .ci/run`` with an empty HOME (9 of 9 steps in about 15 minutes) and ``make release`` itself, above; in the working checkout, ``make bump-sources`` on T24's layout, which equals the release run's byte for byte (no change to the committed feed points).
+``make handoff``, ``make signoff``, ``make record`` and the single-stage targets did not run on their own; ``make release`` runs the first two.

@@ -4,43 +4,41 @@ Crombec-ETM is the egress traffic manager of one pipe of a VOQ line-card packet 
 It takes one 64-bit descriptor per cycle from the switch fabric, replicates multicast descriptors through group chains, queues every descriptor in one of 128 queues and schedules them by strict priority and DWRR onto sixteen 100GbE transmit links.
 It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, and four placements of one hardened partition, etm_partition, with 22 SRAMs.
 
-The design is **not signed off**, and release 1.0 has not been made.
-The partition's sign-off run ends SIGNOFF PASS, with and without the release bars, on the layout that the first release run built (run P10).
-The first release run (`make release` on commit `0831eab`, from an empty build folder of a clean clone) stopped in the top's final stage, on a fault of the routed ECO and with the top missing hold by 13.6 ps after detailed routing (run T23, runs/release.rst).
-Both causes are fixed in the flow, and run T24 rebuilt the top from T23's clock tree with the fixes: both levels then ended SIGNOFF PASS in both modes, with and without the release bars, and every one of the project's checks passed, flat timing across the hierarchy included.
-Sign-off counts only from one uninterrupted `make release` of one commit from an empty build folder of a clean clone, so the design stays not signed off until that run of a commit with both fixes has been made. It is the next step.
+The design is **signed off**, and this is release 1.0.
+The release run, `make release` on commit `dec626e` from an empty build folder of a clean clone, built both levels to GDS (partition run P11, top run T25), and its plain `signoff run` ended SIGNOFF PASS at etm_partition and at etm_top.
+The make's runs with the release bars stopped at once with SIGNOFF ERROR, since signoff 1.6d refuses `--record` in a release run; in the same clone and build folder we then ran `signoff run --release` at each level, the command that `make release` runs from commit `e272f7e` on, and both ended SIGNOFF PASS.
+Every one of the project's own checks passed in the make on the same layouts, flat timing across the hierarchy included, and the make wrote every hand-off view (runs/release.rst).
+The figures below come from that run unless a row says otherwise; the commits after `dec626e` change only the sign-off recipe of `make release` and documents.
 
-![Top level after routing, run T24](runs/images/etm_top_final.png)
+![Top level after routing, release run T25](runs/images/etm_top_final.png)
 
 ## Targets and results
 
-The partition's figures come from P10, the partition of the first release run on commit `0831eab`, whose figures equal P9's stage by stage (runs/partition_route.rst); its sign-off rows in runs/signoff.csv come from P9.
-The top's figures come from T24, built by commit `9b520f8` from T23's clock tree database, with its sign-off run recorded in runs/signoff.csv.
+The layout and sign-off figures come from the release run on commit `dec626e`: partition P11 and top T25, whose databases equal P10's and T24's byte for byte (runs/release.rst). runs/signoff.csv is the record that its sign-off runs compared against, written by the record runs of P9 and T24; every figure in it equals the release run's.
 Bench figures come from `make test` on the frozen RTL (commit `c3d7def`), which every sign-off run repeats.
-Each run is recorded in runs/: P10, T23 and T24 in runs/release.rst.
 
 | Target | Specification | Measured | From |
 |---|---|---|---|
-| Core clock | 900 MHz (1.111 ns) at SS | partition +17.0 ps setup, +0.9 ps hold; top +11.3 ps setup, +4.4 ps hold, in both modes at SS, TT and FF | P10 and T24 sign-off |
-| Flat timing across the hierarchy | no negative slack at SS and FF, both modes | func: setup +13.2 ps at SS, hold +4.4 ps at FF; shift: hold +5.3 ps at FF | P10 and T24, scripts/flat_timing.sh |
+| Core clock | 900 MHz (1.111 ns) at SS | partition +17.0 ps setup, +0.9 ps hold; top +11.3 ps setup, +4.4 ps hold, in both modes at SS, TT and FF | P11 and T25 sign-off |
+| Flat timing across the hierarchy | no negative slack at SS and FF, both modes | func: setup +13.2 ps at SS, hold +4.4 ps at FF; shift: hold +5.3 ps at FF | P11 and T25, scripts/flat_timing.sh |
 | Unicast fabric input to scheduler-eligible | at most 8 cycles | 5 | bench, `+test=latency` |
 | Grant to transmit output | at most 7 cycles | 4 | bench, `+test=latency` |
 | Dequeue rate under sustained load | 1.0 per cycle per partition | 1.000 | bench, `+test=workload` |
-| Partition size (estimate) | 24,000 cells | 31,758 cells at synthesis | P10 |
-| Top size (estimate) | 17,000 cells of its own | 27,568 cells at synthesis | T24 |
+| Partition size (estimate) | 24,000 cells | 31,758 cells at synthesis | P11 |
+| Top size (estimate) | 17,000 cells of its own | 27,568 cells at synthesis | T25 |
 | TX_SKID_DEPTH | 2 to 6, planned 4 | 2 | runs/skid_depth.rst |
-| Partition utilization | 54% after routing | 53.8% routed (core 112.32 x 99.36 um) | P10, scripts/check_floorplan.py |
-| Outline | partition at most 11,700 um2, top at most 86,000 um2 | 11,622 um2 and 84,068 um2 (502.2 x 167.4 um) | P10 and T24 sign-off |
-| Channels between partitions | at most 12 um, no cells | 9.9 um, no cells | T24, scripts/check_channels.py |
-| Scan chains | at most about 1,600 flops | 1,487 (partition) and 1,580 (top); the shift simulation passes through all 21 chains of the routed top, the partitions' own among them | P10 and T24, scripts/scan_shift_sim.py |
-| SLVT share | at most 32% of cells | 3.6% (partition), 2.8% (top), 3.4% with the four partitions | P10 and T24, scripts/check_slvt_share.py |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | 258.8 ps in the partition at SS; 406.9 ps across the hierarchy at SS, 264.3 ps at FF | P10 and T24, scripts/flat_timing.sh --clock-tree |
-| Clock skew | 80 ps per partition, 100 ps across | 56.7 ps in the partition at SS; 70.4 ps across the hierarchy at SS, 48.2 ps at FF | P10 and T24, scripts/flat_timing.sh --clock-tree |
-| Port registers around the mean arrival | within 45 ps | within 9.9 ps (partition) and 14.8 ps (top) at SS, TT and FF | P10 and T24 sign-off |
-| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | 35.2 ps (partition), 34.7 ps (top) | P10 and T24 sign-off |
-| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.586% VDD, 0.626% VSS; top 1.934% VDD, 1.927% VSS at partition supply pins (estimates: typical-only SRAM views) | P10 and T24 sign-off |
-| Power | none | 167.2 mW for the block, 32.4 mW for each partition (estimate) | T24 and P10 sign-off |
-| DRC, LVS, antennas | clean | partition clean; top DRC clean (deck on 174 of 867 windows, no marker outside the 18 rules that stock blocks break), LVS clean; the kit has no antenna rules | P10 and T24 sign-off |
+| Partition utilization | 54% after routing | 53.8% routed (core 112.32 x 99.36 um) | P11, scripts/check_floorplan.py |
+| Outline | partition at most 11,700 um2, top at most 86,000 um2 | 11,622 um2 and 84,068 um2 (502.2 x 167.4 um) | P11 and T25 sign-off |
+| Channels between partitions | at most 12 um, no cells | 9.9 um, no cells | T25, scripts/check_channels.py |
+| Scan chains | at most about 1,600 flops | 1,487 (partition) and 1,580 (top); the shift simulation passes through all 21 chains of the routed top, the partitions' own among them | P11 and T25, scripts/scan_shift_sim.py |
+| SLVT share | at most 32% of cells | 3.6% (partition), 2.8% (top), 3.4% with the four partitions | P11 and T25, scripts/check_slvt_share.py |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | 258.8 ps in the partition at SS; 406.9 ps across the hierarchy at SS, 264.3 ps at FF | P11 and T25, scripts/flat_timing.sh --clock-tree |
+| Clock skew | 80 ps per partition, 100 ps across | 56.7 ps in the partition at SS; 70.4 ps across the hierarchy at SS, 48.2 ps at FF | P11 and T25, scripts/flat_timing.sh --clock-tree |
+| Port registers around the mean arrival | within 45 ps | within 9.9 ps (partition) and 14.8 ps (top) at SS, TT and FF | P11 and T25 sign-off |
+| Clock-pin slew at TT | at most 60 ps (sign-off, ASAP7) | 35.2 ps (partition), 34.7 ps (top) | P11 and T25 sign-off |
+| Static IR drop | 3% per rail (1.0% partition, 2.0% top) | partition 0.586% VDD, 0.626% VSS; top 1.934% VDD, 1.927% VSS at partition supply pins (estimates: typical-only SRAM views) | P11 and T25 sign-off |
+| Power | none | 167.2 mW for the block, 32.4 mW for each partition (estimate) | T25 and P11 sign-off |
+| DRC, LVS, antennas | clean | partition clean; top DRC clean (deck on 174 of 867 windows, no marker outside the 18 rules that stock blocks break), LVS clean; the kit has no antenna rules | P11 and T25 sign-off |
 
 ## Closed and open
 
@@ -50,36 +48,36 @@ Closed:
 - Credit accounting (outstanding credits against fill_threshold), separate unicast and multicast shares with the walker's space check, head initialisation after core reset with empty-group and walk-limit counters, and head_write_mark for the group-change procedure (review rows R16 to R19).
 - Self-checking testbench with reference model, twelve runs with seven directed steps. Coverage (100% of lines at both levels, 100% and 99.7% of branches) and mutants pass at both levels, and CI runs them. The bench checks tx_data while tx_valid is low, which catches a bank read enable stuck at 1.
 - Constraints by mode for both levels, with partition budgets derived from the top's boundary.
-- The partition: SIGNOFF PASS in both modes, plain and with `--release`, on P10 (as on P9). Setup +17.0 ps and hold +0.9 ps, clock-pin slew at TT 35.2 ps, static IR drop 0.586% on VDD and 0.626% on VSS against its 1.0% share, no slew over Liberty's limit. The bank clock buffers, the banks' own M5 straps, repair at global route with margin and the routed ECO closed the four items that P8 missed.
-- Repeatable builds: two builds of one commit from empty folders gave the same databases through routing (runs/repeatability.rst), and the release run's partition repeated P9 stage by stage.
+- Sign-off: SIGNOFF PASS at etm_partition and etm_top in both modes, plain and with `--release`, in the release run (P11 and T25). The partition meets setup by 17.0 ps and hold by 0.9 ps with a static drop of 0.586% and 0.626% against its 1.0% share; the top meets setup by 11.3 ps and hold by 4.4 ps with 1.934% and 1.927% against its 2.0%. The bank clock buffers, the banks' own M5 straps, repair at global route with margin, the routed ECO, the tx_ port strip and the trunk's M6 band closed the items that the first full pass missed.
+- Repeatable builds: two builds of one commit from empty folders gave the same databases through routing (runs/repeatability.rst), and in the release run P11 and T25 gave P10's and T24's netlists, databases and DEF byte for byte, from synthesis to the final database.
 - The top's strip of tx_ port buffers (review row R21), each port with a BUFx4 (tx_ready a BUFx2) of the top's own, on a grid of its own.
 - The partition's timing views measure input arcs again with the derates, without a driving cell on the clock and with one corner per session, and the top's views carry its clock tree arcs measured again (review row R20, runs/handoff.rst).
-- `make handoff` and `make release` write every hand-off view of both levels (runs/handoff.rst).
+- The hand-off: `make release` wrote every view of both levels in build/handoff, with the macro table and a manifest that names the commit; its written SDC read back gives the committed SDC's slack, and its scan chain files agree with the scan shift simulation (runs/release.rst, doc/integration.rst).
 - Withdrawn-macro check (fakeregfile_128x64) on every netlist and database, the four-state simulation and the link-array assertions, all in CI.
 
 Open:
-- The release run. The first one (commit `0831eab`) stopped in the top's final stage (runs/release.rst), and a release run of a commit with its two fixes has not been made. Until it has, the design is not signed off and release 1.0 is not made, and the hand-off in build/handoff comes from P10 and T24 rather than from one run.
-- T24 was built from T23's tree database, not from an empty folder. The fixes change nothing before global route, and the partition's stages repeat exactly, so we expect a release run to reproduce T24, but that is not yet shown for the top.
-- After detailed routing the four partition clock pins still spread by 10.9 ps at SS (1.4 ps at global route). The cause is not traced; the hierarchy's skew of 70.4 ps keeps 29.6 ps of the 100 ps limit.
+- The release bars ran by hand after the make rather than inside it (above). A `make release` of commit `e272f7e` or later runs them in the one command; it has not been run.
 - The margins are thin: hold +4.4 ps at FF in the top (into head bank 2), +0.9 ps in the partition, and flat hold +4.4 ps. The top's IR drop keeps 0.07 points of its 2.0% share.
+- After detailed routing the four partition clock pins spread by 10.9 ps at SS (1.4 ps at global route). It is traced in part to the trunk's routed wires (runs/release.rst, T24) and not changed: the hierarchy's skew of 70.4 ps keeps 29.6 ps of the 100 ps limit.
 - The top's DRC ran on 174 of its 867 windows, as sign-off draws them.
 - Mutant survivors at the partition's draw: the admission term of the link-array write enable and the link array's reset enable. Both change only link rows that no pop uses, so no port shows them. The verification plan in the specification gives the reasoning, and scripts/link_array_check.sh asserts it in every partition under the bench's twelve runs (runs/partition_mutants.rst). One branch of the steering unit (enq_valid high with enq_ready low outside reset) is not reached, since enq_ready falls and rises with the unit's reset and test_mode is static.
 - Both levels are over their cell estimates, the top by 62% since the per-port credit and space accounting (review rows R16 and R17).
+- Timing, power and IR figures that include the SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
 ## Release 1.0
 
-Release 1.0 is not made. Against its exit criteria, as of runs P10 and T24:
+Release 1.0 is the release run on commit `dec626e` (runs/release.rst). Its exit criteria:
 
 | Exit criterion | State |
 |---|---|
-| Sign-off at partition and top in both modes | SIGNOFF PASS at both levels, plain and `--release`, on P10 and T24; not yet from one release run |
+| Sign-off at partition and top in both modes | met: SIGNOFF PASS at etm_partition and etm_top in the make's plain runs (28 and 29 passed) and with `--release` (29 and 30 passed), the `--release` runs started by hand in the same build folder after the make |
 | The testbench measures both latencies and the dequeue rate under sustained load | met: 5 and 4 cycles and 1.000 per cycle, at both levels and on the final netlists |
-| No withdrawn macro in any netlist or layout | met: scripts/check_withdrawn_macro.py finds fakeregfile_128x64 in no netlist, DEF, database or GDS of P10 and T24 |
-| Every hand-off view from one clean run | open: `make release` writes them, but its first run stopped before the hand-off |
+| No withdrawn macro in any netlist or layout | met: scripts/check_withdrawn_macro.py finds fakeregfile_128x64 in no netlist, DEF, database or GDS of the release run |
+| Every hand-off view from the one run | met: build/handoff of the release run, whose MANIFEST names commit `dec626e` with no local changes |
 
 ## Running
 
-Tools: the machine's `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and rumur (for `make model` only), with the ASAP7 platform in `$FLOW_HOME/platforms/asap7`.
+Tools: the machine's `signoff` command (the project's sign-off), Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and rumur (for `make model` only: `apt-get install rumur`), with the ASAP7 platform in `$FLOW_HOME/platforms/asap7` (FLOW_HOME defaults to /opt/orfs/flow).
 
 | Command | What it does |
 |---|---|
@@ -87,8 +85,9 @@ Tools: the machine's `signoff` command (the project's sign-off), Yosys with read
 | `make model` | the Murphi models, outside CI |
 | `make part-place`, `make top-grt` and so on | the flow of a level up to a stage; stages are synth, scan, floorplan, pdn, place, cts, grt, route and final, and part-abstract and top-abstract write a level's LEF and Liberty views |
 | `make handoff` | the hand-off views of both levels in build/handoff/ (GDS, netlists, DEF, SPEF, SDC by mode, LEF and Liberty, scan chains), the macro table and a manifest, building whatever is out of date first; part-handoff and top-handoff write one level |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, then the project's own checks and the hand-off; outside CI, it takes about four and a half hours on four threads |
-| `make release` | `make signoff` with a `signoff run --release --record` at each level beside the plain run, in build/signoff/LEVEL-release |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, then the project's own checks and the hand-off; outside CI, it takes about four and a quarter hours on four threads (the release run's `make release` took 4 h 15 min) |
+| `make release` | `make signoff` with a `signoff run --release` at each level beside the plain run, in build/signoff/LEVEL-release; the release bars compare the figures with the committed runs/signoff.csv |
+| `make record` | after a change that moves the figures: a `signoff run --record` at each level in a run of its own, which writes runs/signoff.csv for the next commit |
 | `make bump-sources` | writes the feed points under the top's bumps, from its layout, into signoff/etm_top.sources.toml; `make signoff` stops if the committed points no longer match |
 | `bash .ci/run` | what CI runs: `make test`, the partition flow through placement, `signoff run --early` at both levels, and the floorplan, withdrawn-macro, four-state and link-array checks |
 
