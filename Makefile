@@ -89,7 +89,7 @@ flat_inputs := --top $(top_final).odb --partition $(part_final).odb --top-spef $
 # One command for each of the project's checks. A new check adds its name to
 # PROJECT_CHECKS and its command as check_NAME.
 PROJECT_CHECKS := floorplan_partition floorplan_top withdrawn_macro scan_shift_partition scan_shift_top four_state \
-  link_array flat_timing clock_tree slvt_share channels
+  link_array flat_timing clock_tree slvt_share channels spares_partition spares_top
 check_floorplan_partition := openroad -python -no_splash -exit scripts/check_floorplan.py $(part_final).odb --stage routed
 check_floorplan_top := openroad -python -no_splash -exit scripts/check_floorplan.py $(top_final).odb --stage routed
 check_withdrawn_macro := python3 scripts/check_withdrawn_macro.py build/$(PART) build/$(TOP)
@@ -101,6 +101,8 @@ check_flat_timing := scripts/flat_timing.sh $(flat_inputs)
 check_clock_tree := scripts/flat_timing.sh --clock-tree $(flat_inputs)
 check_slvt_share := python3 scripts/check_slvt_share.py $(part_final).odb $(top_final).odb --partition $(part_final).odb
 check_channels := python3 scripts/check_channels.py $(top_final).odb
+check_spares_partition := openroad -python -no_splash -exit scripts/check_spares.py $(part_final).odb --level $(PART) --stage routed
+check_spares_top := openroad -python -no_splash -exit scripts/check_spares.py $(top_final).odb --level $(TOP) --stage routed
 
 # The top's supply is fed at its bumps. Their feed points follow the M9
 # mesh of the top's layout, so `make bump-sources` writes them into the
@@ -156,6 +158,7 @@ export PART_DIR := build/$(PART)
 B := $(BUILD_DIR)
 script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
 common := flow/kit.tcl flow/common.tcl flow/pins.tcl
+spares := flow/spares.tcl flow/$(LEVEL)/spares.json
 sdc_includes := $(wildcard constraints/*.tcl)
 
 # Stamps hold the checksums of a stage's inputs, the values of its settings
@@ -228,14 +231,14 @@ $(B)/1_synth.v: $(B)/stamps/synth
 
 # SCAN
 $(B)/stamps/scan: $(B)/1_synth.v $(LEVEL_VIEWS) $(LEVEL_LIBS) FORCE
-	$(call stamp,SCAN,flow/scan.tcl $(common) $< $(LEVEL_VIEWS) $(LEVEL_LIBS))
+	$(call stamp,SCAN,flow/scan.tcl $(spares) $(common) $< $(LEVEL_VIEWS) $(LEVEL_LIBS))
 
 $(B)/1_scan.odb: $(B)/stamps/scan
 	$(call TIMED,scan) $(OPENROAD) -log $(B)/logs/scan.log flow/scan.tcl
 
 # FLOORPLAN
 $(B)/stamps/floorplan: $(B)/1_scan.odb FORCE
-	$(call stamp,FLOOR SCAN,$(call script,floorplan) $(common) $< $(FLOW_SDC) $(sdc_includes))
+	$(call stamp,FLOOR SCAN,$(call script,floorplan) $(spares) $(common) $< $(FLOW_SDC) $(sdc_includes))
 
 $(B)/2_floorplan.odb: $(B)/stamps/floorplan
 	$(call TIMED,floorplan) $(OPENROAD) -log $(B)/logs/floorplan.log $(call script,floorplan)
@@ -251,7 +254,7 @@ $(B)/3_pdn.odb: $(B)/stamps/pdn
 hooks = $(wildcard flow/$(LEVEL)/$(1)_*.tcl)
 
 $(B)/stamps/place: $(B)/3_pdn.odb FORCE
-	$(call stamp,PLACE SCAN REPAIR CTS,flow/place.tcl flow/scan_chains.tcl flow/buffer_tree.tcl $(call hooks,place) $(common) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
+	$(call stamp,PLACE SCAN REPAIR CTS,flow/place.tcl flow/scan_chains.tcl $(spares) flow/buffer_tree.tcl $(call hooks,place) $(common) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
 
 $(B)/4_place.odb: $(B)/stamps/place
 	$(call TIMED,place) $(OPENROAD) -log $(B)/logs/place.log flow/place.tcl
@@ -267,7 +270,7 @@ $(B)/5_cts.odb: $(B)/stamps/cts
 
 # GLOBAL ROUTE
 $(B)/stamps/grt: $(B)/5_cts.odb FORCE
-	$(call stamp,GRT ROUTE CTS REPAIR PLACE,flow/grt.tcl $(call hooks,grt) $(late) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
+	$(call stamp,GRT ROUTE CTS REPAIR PLACE,flow/grt.tcl $(spares) $(call hooks,grt) $(late) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
 
 $(B)/6_grt.odb: $(B)/stamps/grt
 	$(call TIMED,grt) $(OPENROAD) -log $(B)/logs/grt.log flow/grt.tcl
@@ -326,7 +329,7 @@ H := $(HANDOFF)/$(LEVEL)
 signoff_parasitics := build/signoff/$(LEVEL)-parasitics
 signoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(signoff_parasitics)/parasitics/$(corner).spef)
 
-stage-handoff: $(addprefix $(H)/$(LEVEL),.gds .def .v .sim.v .scan_chains .lef) \
+stage-handoff: $(addprefix $(H)/$(LEVEL),.gds .def .v .sim.v .scan_chains .spares.csv .lef) \
   $(foreach corner,$(ABSTRACT_CORNERS),$(H)/$(LEVEL)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(LEVEL)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(H)/$(LEVEL).$(mode).sdc)
@@ -348,6 +351,9 @@ $(H)/$(LEVEL)_%.spef: $(signoff_parasitics)/parasitics/%.spef | $(H)
 
 $(H)/$(LEVEL).v $(H)/$(LEVEL).sim.v $(H)/$(LEVEL).scan_chains &: $(B)/final.odb flow/handoff.tcl flow/scan_chains.tcl $(LEVEL_CHAINS) | $(H)
 	$(OPENROAD) -log $(B)/logs/handoff.log flow/handoff.tcl
+
+$(H)/$(LEVEL).spares.csv: $(B)/final.odb scripts/spare_table.py | $(H)
+	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(LEVEL)
 
 $(H)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(B)/final.odb $(signoff_spefs) flow/handoff_sdc.tcl $(sdc_includes) $(LEVEL_LIBS) | $(H)
 	HANDOFF_MODE=$* $(OPENROAD) -log $(B)/logs/handoff_$*.log flow/handoff_sdc.tcl

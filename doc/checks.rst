@@ -2,7 +2,7 @@ Crombec-ETM project checks
 ==========================
 
 The signoff command checks timing, power, layout and the testbench at each level.
-The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, and the channels between the partitions.
+The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, and the spare cells against their plan.
 They take their inputs as arguments, so that the same commands run on placed databases while the flow is built up and on the final netlists, SPEF and databases.
 
 Every script exits 0 when its target holds and 1 when it is missed.
@@ -44,6 +44,10 @@ Work files go to build/checks.
    * - scripts/check_channels.py
      - partitions in a row on the south edge, channels at most 12 um and empty
      - placed database of etm_top
+     - seconds
+   * - scripts/check_spares.py
+     - every planned spare at its site, tied, dont-touch and, for flops, on its clock and chain, and every logic cell near a group
+     - placed or routed database of a level
      - seconds
 
 Scan shift simulation
@@ -298,3 +302,84 @@ The bad input is a copy of the placed top with u_part1 and u_part2 swapped, u_pa
    FAIL channel u_part0-u_part2 cells: 1 standard cells, first _18364_
    FAIL channel u_part1-u_part3 width: 13.936 um (at most 12)
    channels: FAIL (3 checks)
+
+Spare cells
+-----------
+
+The check reads a level's database and its plan (flow/LEVEL/spares.json) and works out the groups, their cells, their names and their anchors the same way flow/spares.tcl does.
+A grid group's anchor is a point of the plan's grid over its box.
+A strip group's anchor is the middle of its partition's span, partitions counted from west to east, at the height of the strip's spare rows.
+The anchor of the time-of-day group is the centre of the registers whose clock pins trace back to tod_clk.
+The check then holds the database to the plan as follows.
+
+* Every planned spare exists, has its cell, is placed firm and stands with its centre within site_tolerance_um of its group's anchor, and no other cell is named spare_*.
+* Gates, ties and each group's tie net are dont-touch. Every gate input and every flop's D is on its group's TIELO, and no gate or TIEHI output is connected.
+* Each spare flop has SE on scan_en through the buffer tree, and CLK on its clock port (clk, or tod_clk in the time-of-day group) through buffers and inverters with no clock gate. QN drives scan inputs or the chain's scan output alone, and the flop is on a chain of its own clock.
+* With ``--stage routed`` every spare flop is also dont-touch and hangs on a leaf of the tree, not on the port's net. With ``--stage placed`` no flop may be dont-touch yet, because the tree, the chain reordering and hold repair still rewire it.
+* Every logic cell whose centre lies in one of the plan's distance boxes is within that box's max_um of a group's centre, the middle of the group's bounding box, in a straight line. Taps, fillers, end caps and the spares themselves are left out.
+
+We run it with ``--stage placed`` on the placed database and with ``--stage routed`` from global routing on, since the flops become dont-touch only after the last hold repair.
+The chains are those of SCAN_CHAINS, walked from scan_in[n] through buffers and inverters to each SI and on from QN to scan_out[n].
+At the top these are the top's own chains 16 to 20, so a chain that runs through a partition is left to the scan shift simulation.
+The check prints the planned counts, the worst site offset, each flop's leaf net with the distance to the leaf's driver, the length of every chain with its spare flops, and the worst distance in each box with its cell and nearest group.
+A plan key, kind, contents or box that the check does not know stops it with ``FAIL the check can't run``, as does a database of another level.
+It takes about 2 s on the partition.
+
+.. code-block:: sh
+
+   openroad -python -no_splash -exit scripts/check_spares.py build/etm_partition/4_place.odb --level etm_partition --stage placed
+   openroad -python -no_splash -exit scripts/check_spares.py build/etm_partition/6_grt.odb --level etm_partition --stage routed
+
+The bad input is a copy of the partition's database with one fault in each of eleven groups (tests/cases/spares/break_spares.py).
+A NAND2 of g00 is moved 20 um north and a flop of g01 takes SE from test_mode.
+g02's TIEHI and g09's tie net lose dont-touch, an inverter of g03 drives a logic net and a NOR2 input of g04 is left open.
+g05's AND2 becomes an AND2x4, g06's XOR2 is only placed and g08's AOI22 is removed.
+A flop of g07 leaves its chain, and a flop of g11 is clocked behind a clock gate.
+The moved NAND2 also pulls g00's centre north, so that 77 cells in the core's south-west corner end up more than 25 um from every group.
+
+.. code-block:: text
+
+   $ openroad -python -no_splash -exit tests/cases/spares/break_spares.py build/etm_partition/4_place.odb \
+       build/checks/spares/broken.odb
+   $ openroad -python -no_splash -exit scripts/check_spares.py build/checks/spares/broken.odb --level etm_partition --stage placed
+   etm_partition, placed: 12 groups, 180 gates and ties, 24 flops planned
+   worst site offset 20.32 um, spare_g00_NAND2x1_1 from the anchor of g00 (at most 10)
+   ...
+   chain 3 (clk): 1489 flops, 5 spare
+   4 of 4 chains hold spare flops
+   box core: worst 26.60 um, output694 to g00 (at most 25)
+   FAIL spares: spare_g05_AND2x2_0 is AND2x4_ASAP7_75t_L
+   FAIL spares: spare_g06_XOR2x1_0 is PLACED, not FIRM
+   FAIL spares: spare_g08_AOI22x1_0 is missing
+   FAIL sites: spare_g00_NAND2x1_1 stands 20.32 um from its anchor (at most 10)
+   FAIL ties: spare_g02_TIEHIx1_0 is not dont-touch
+   FAIL ties: spare_g03_INVx1_0/Y drives _00000_
+   FAIL ties: spare_g04_NOR2x1_0/B is on no net, not its group's TIELO
+   FAIL ties: spare_g09_low is not dont-touch
+   FAIL flops: spare_g01_SDFHx1_0/SE does not reach scan_en through buffers, reaches test_mode
+   FAIL flops: spare_g07_SDFHx1_0/QN drives nothing
+   FAIL flops: spare_g07_SDFHx1_0 is on no chain
+   FAIL flops: spare_g11_SDFHx1_1/CLK does not reach clk through buffers and inverters, clock gate g_transmit\[0\].u_transmit.g_entry\[0\].u_gate.u_icg
+   PASS chains: 4 chains traced
+   FAIL distances: box core: 77 cells farther than 25 um from every group, worst output694 at 26.60 um from g00
+   spares: FAIL (1 of 6 checks passed)
+
+On a routed database the script adds two faults, since the flops are dont-touch there.
+g10's first flop loses dont-touch and its second is moved onto the clk port's net.
+There g07's flop drives its successor through a hold buffer, so the script only takes its SI off the predecessor's net. The trace of chain 3 stops at that net, and both of g07's flops, which lie beyond it, are reported off the chains.
+
+.. code-block:: text
+
+   FAIL flops: spare_g07_SDFHx1_0 is on no chain
+   FAIL flops: spare_g07_SDFHx1_1 is on no chain
+   FAIL flops: spare_g10_SDFHx1_0 is not dont-touch
+   FAIL flops: spare_g10_SDFHx1_1/CLK is on clk, no leaf of the tree
+   FAIL chains: chain 3: _02770_ reaches 0 scan inputs or ends after 1242 flops
+   spares: FAIL (0 of 6 checks passed)
+
+scripts/spare_table.py writes the spare-cell table of the hand-off from a level's final database as CSV, one row for each spare with its group, cell, lower-left corner in um, orientation and, for flops, the clock port and the leaf net, and exits 1 when the database holds no spare.
+
+.. code-block:: sh
+
+   openroad -python -no_splash -exit scripts/spare_table.py build/etm_partition/final.odb build/handoff/etm_partition/etm_partition.spares.csv \
+     --level etm_partition

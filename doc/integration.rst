@@ -71,6 +71,11 @@ build/handoff/MANIFEST gives the commit that the views were built from and the c
      - 6 SRAMs
      - 4 SRAMs in each placement
      - the table below
+   * - spare cells
+     - LEVEL.spares.csv
+     - 23 groups, 369 cells
+     - 12 groups, 204 cells
+     - instance, group, cell, lower-left corner, orientation and, for flops, clock and leaf net, written from the final database by scripts/spare_table.py
 
 Macro mapping
 ~~~~~~~~~~~~~
@@ -261,6 +266,25 @@ Modes
 The sign-off SDC of each mode fixes scan_en and test_mode by case analysis, and the chip must hold them at these values.
 There are 21 scan chains, numbered as in "Crombec-ETM interface", section "Top-level ports", and none is longer than about 1,600 flops.
 Chains do not mix clocks, so no lock-up latch is needed inside the block.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.1 both levels carry spare groups for fixes in metal and vias alone ("Crombec-ETM specification", section "Spare cells").
+Each group holds two INVx1, two BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an OR2x2, an XOR2x1, an AOI22x1, an OAI22x1, a TIELOx1, a TIEHIx1 and, except in the top's south strip, two SDFHx1.
+The partition has 12 groups on a 4 x 3 grid, so every logic cell lies within 25 um of one.
+The top has 18 on a 9 x 2 grid over the band above the partitions (40 um), one without flops in the strip's spare rows under each partition, and a flop pair on tod_clk beside the time-of-day counter.
+
+A fix starts from the final database of the release and the level's spare table.
+
+1. Pick the nearest group for each new gate from LEVEL.spares.csv.
+2. Clear dont-touch on the spares and on the group's tie net spare_GROUP_low, take the used inputs off the tie net and connect the new nets. A spare flop keeps SI, SE and CLK, takes D from the new logic and drives the new loads from QN.
+3. Route only the changed nets with every other net held, because the detailed router otherwise reroutes neighbouring nets and the clock trunk.
+4. Run sign-off with its frozen check against the release's final database (base layers, pins and outline) and its equivalence check against the changed RTL.
+
+A spare gate inserted with up to 50 um of wire costs about 50 ps at SS, so a fix can reach paths with at least that much setup slack.
+Hold at FF keeps at least 5 ps in both levels and modes, because a fix can add no buffer.
+A fix that needs more cells than the groups within reach hold, or that touches a path with less setup slack, needs new base layers.
 
 Results
 -------

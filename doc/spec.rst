@@ -517,6 +517,130 @@ Threshold voltage
 Cells come from the LVT library.
 SLVT cells are allowed on critical paths, up to 32% of the cells of each level.
 
+Spare cells
+-----------
+
+From release 1.1 both levels carry groups of spare cells, so that a functional fix found after tape-out can be made in metal and vias alone.
+Every cell, tap and filler of the base stays where it is, and a fix reconnects spares that are already placed and powered.
+
+Group contents
+~~~~~~~~~~~~~~
+
+A group holds the cells below, all LVT and all in drive sizes that the flow allows (no fractional drives).
+It takes 7.56 um of row, or 2.04 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - INVx1
+     - 2
+     - inverts a signal, or two in series add delay to a short path
+   * - BUFx2
+     - 2
+     - repeats a long patch wire or isolates a new load
+   * - NAND2x1
+     - 2
+     - a product term; two make an AND with an inverted input, or an OR of inverted inputs
+   * - NOR2x1
+     - 2
+     - a sum term or an active-low enable
+   * - AND2x2
+     - 1
+     - gates a term without spending an inverter
+   * - OR2x2
+     - 1
+     - merges two conditions without spending an inverter
+   * - XOR2x1
+     - 1
+     - a compare bit or a conditional inversion
+   * - AOI22x1
+     - 1
+     - a two-way select, which with an inverter is a 2:1 multiplexer
+   * - OAI22x1
+     - 1
+     - the same select for active-low terms
+   * - TIELOx1
+     - 1
+     - holds every spare input of the group low, and gives a fix a constant 0
+   * - TIEHIx1
+     - 1
+     - gives a fix a constant 1, since a spare inverter on the low tie would cost a gate
+   * - SDFHx1
+     - 2
+     - a new register bit, already clocked and on a scan chain
+
+SDFHx1 has only an inverted output, QN, which drives the next flop's SI.
+A spare flop has D on the group's TIELO and SE on scan_en, and QN drives scan only.
+A fix that uses one takes D from its new logic and its QN into the new loads, with the chain left as it is.
+
+Quantity and grid
+~~~~~~~~~~~~~~~~~
+
+The groups stand on a regular grid over each level's placeable core, so that a fix never needs a long wire to its nearest spare.
+A group whose grid point falls on a macro takes the free site nearest to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and region
+     - Groups
+     - Anchors
+     - Spare cells
+     - Every logic cell within
+   * - partition
+     - 12 full groups
+     - 4 x 3 grid over the core
+     - 204
+     - 25 um of a group
+   * - top, north band
+     - 18 full groups
+     - 9 x 2 grid over the band above the partitions
+     - 306
+     - 40 um of a group
+   * - top, south strip
+     - 4 groups without flops
+     - middle of each partition's span, in the strip's spare rows
+     - 60
+     - 60 um of a group
+   * - top, tod_clk
+     - 1 flop pair with its TIELO
+     - centre of the tod_clk registers
+     - 3
+     -
+
+The partition's 204 spares are about 0.6% of its 34,000 cells, and the top's 369 about 0.9% of its own 39,000.
+The strip is 4 rows high and runs under the partitions, so its groups cannot stand closer than half a partition's width (57 um) to its farthest cell.
+The channels between the partitions hold no cells, so they get no group.
+Scan chains never mix clock domains, so a tod_clk register can only come from the tod_clk pair, which is stitched into the tod_clk chain.
+
+Creation
+~~~~~~~~
+
+Spare gates and ties are created after global placement at their group's site, placed firm and set dont-touch, with each input on the group's TIELO and each output unconnected.
+Spare flops are created in the scan stage, because the scan swap, scan_en buffering, stitching, the tree builder, chain reordering and hold repair all rewire them, and none of these may meet a dont-touch cell.
+They are placed firm with the gates, take their clock from the nearest leaf of the ungated tree, are stitched into the chains and become dont-touch after the last hold repair, at global routing.
+Every spare is named spare_GROUP_CELL_K (spare_g03_NAND2x1_1), and its group's tie net spare_GROUP_low.
+Sign-off's structure check finds nothing in tied spares, so no allowance is listed for them.
+
+The partition's core stays at 1.0's 112.32 x 99.36 um.
+The floorplan leaves the spare cells out of the area that it sizes the core from, and they count in the routed utilization.
+The chains stay under 1,600 flops with the spare flops in them.
+
+Reach of a metal-only fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix can add no buffer and swap no cell, so hold must be met with a reserve from the start.
+Sign-off holds at least +5 ps at FF in both levels and both modes, flat timing across the hierarchy included.
+The flow repairs hold with 15 ps in hand in the partition and 20 ps in the top, and gives any endpoint that repair leaves short of its margin a buffer at its pin.
+
+A spare gate inserted with up to 50 um of wire costs about 50 ps at SS.
+A path with less than 50 ps of setup slack at SS therefore cannot take a spare in series and needs a base-layer fix, as does any fix that needs more cells than the groups within reach hold.
+A fix routes only its changed nets, with every other net held, because the detailed router otherwise reroutes neighbouring nets and the clock trunk.
+The tie nets are dont-touch, so a fix clears that flag before it takes a spare's input off the TIELO.
+
 Constraints and budgets
 -----------------------
 

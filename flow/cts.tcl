@@ -131,6 +131,8 @@ estimate_parasitics -placement
 report_cts -out_file $build/reports/cts_tree.rpt
 flow_report_clock_tree tree
 flow_hook cts tree
+scan_early_heads 4
+estimate_parasitics -placement
 
 # REPAIR
 # Setup is repaired at the slow corner and hold at the fast one, with both

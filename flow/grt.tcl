@@ -54,6 +54,48 @@ flow_restrict_cells $::env(REPAIR_HOLD_VTS)
 grt_incremental {
   repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -max_buffer_percent $::env(REPAIR_HOLD_BUFFER_PERCENT)
 }
+# Repair can leave a few endpoints short of its margin (RSZ-0064), such as
+# the first flop of a chain behind its scan input. Each round gives every
+# such endpoint a buffer at its pin, where setup keeps twice the margin.
+proc grt_hold_leftovers {margin buffer} {
+  set added 0
+  for {set round 1} {$round <= 4} {incr round} {
+    # The path ends are read in full before any other query, which frees them.
+    set names {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$path_end pin]
+      if {![$pin is_top_level_port]} {
+        lappend names [get_full_name $pin]
+      }
+    }
+    set pins {}
+    foreach name [lsort -unique $names] {
+      set setup [get_property [get_pins $name] slack_max]
+      if {$setup eq "INF" || $setup > 2 * $margin} {
+        dict set pins $name 1
+      }
+    }
+    if {![dict size $pins]} break
+    grt_incremental {
+      foreach name [dict keys $pins] {
+        set pin [get_pins $name]
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        insert_buffer -buffer_cell $buffer -net [get_nets -of_objects $pin] -load_pins $pin \
+          -location [list [flow_um $x] [flow_um $y]] -buffer_name hold_leftover_$added -net_name hold_leftover_${added}_net
+        incr added
+      }
+    }
+    puts "grt: hold round $round, [dict size $pins] endpoints under $margin ps buffered"
+  }
+  puts "grt: $added buffers on endpoints that repair left under its hold margin"
+}
+grt_hold_leftovers $::env(REPAIR_HOLD_MARGIN) [lindex $::env(KIT_BUFFER) 0]
+
+# This was the last hold repair, so the spare flops become dont-touch.
+source flow/spares.tcl
+spare_hold_flops
 global_connect
 check_placement -verbose
 flow_check_supply_pins

@@ -29,8 +29,14 @@ buffer_ports
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 flow_hook place global
 
-# SCAN CHAINS
+# SPARE CELLS
+# Gates and ties are created at their groups' sites, and every spare is
+# placed firm there before the chains are stitched by location.
 source flow/scan_chains.tcl
+source flow/spares.tcl
+spare_place
+
+# SCAN CHAINS
 scan_stitch
 
 # BUFFER TREES

@@ -96,6 +96,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# SPARE FLOPS
+# The spare groups' scan flops, which the chains and the tree take like any
+# other register (flow/spares.tcl).
+source flow/spares.tcl
+spare_create_flops
+
 flow_report_cells scan
 write_verilog $build/1_scan.v
 flow_write_db 1_scan.odb

@@ -220,28 +220,45 @@ proc scan_stops {net output_buffer} {
   return [list $stops $repeaters]
 }
 
-proc scan_reorder {} {
+# The chain as stitched, from the scan input's buffer to the scan output's,
+# as {head_net output_buffer flops repeaters}.
+proc scan_walk {bit} {
   set block [ord::get_db_block]
+  set head [[[$block findInst "scan_in_${bit}_port"] findITerm Y] getNet]
+  set output_buffer [$block findInst "scan_out_${bit}_port"]
+  set chain {}
+  set passed {}
+  set net $head
+  while 1 {
+    lassign [scan_stops $net $output_buffer] stops repeaters
+    lappend passed {*}$repeaters
+    if {$stops eq [list $output_buffer]} break
+    if {[llength $stops] != 1} {
+      error "scan chain $bit: [$net getName] reaches [llength $stops] scan inputs after [llength $chain] flops"
+    }
+    set inst [lindex $stops 0]
+    lappend chain $inst
+    set net [scan_output_net $inst]
+  }
+  return [list $head $output_buffer $chain $passed]
+}
+
+# Each scan input joins its new predecessor's output directly.
+proc scan_connect {head order} {
+  set previous $head
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [scan_output_net $inst]
+  }
+  return $previous
+}
+
+proc scan_reorder {} {
   foreach spec $::env(SCAN_CHAINS) {
     lassign [split $spec :] clock bit
-    set head [[[$block findInst "scan_in_${bit}_port"] findITerm Y] getNet]
-    set output_buffer [$block findInst "scan_out_${bit}_port"]
-
-    # The chain as stitched, from the scan input's buffer to the scan output's.
-    set chain {}
-    set passed {}
-    set net $head
-    while 1 {
-      lassign [scan_stops $net $output_buffer] stops repeaters
-      lappend passed {*}$repeaters
-      if {$stops eq [list $output_buffer]} break
-      if {[llength $stops] != 1} {
-        error "scan chain $bit: [$net getName] reaches [llength $stops] scan inputs after [llength $chain] flops"
-      }
-      set inst [lindex $stops 0]
-      lappend chain $inst
-      set net [scan_output_net $inst]
-    }
+    lassign [scan_walk $bit] head output_buffer chain passed
 
     set leaves {}
     foreach inst $chain {
@@ -252,15 +269,8 @@ proc scan_reorder {} {
       error "scan chain $bit of $clock ends on a synchronizer"
     }
 
-    # Each scan input joins its new predecessor's output directly, and
-    # repeaters that carried only the old chain go.
-    set previous $head
-    foreach inst $order {
-      set si [$inst findITerm SI]
-      $si disconnect
-      $si connect $previous
-      set previous [scan_output_net $inst]
-    }
+    # Repeaters that carried only the old chain go.
+    set previous [scan_connect $head $order]
     set input [lindex [lmap pin [$output_buffer getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}] 0]
     $input disconnect
     $input connect $previous
@@ -281,5 +291,50 @@ proc scan_reorder {} {
       }
     }
     puts "scan chain $bit ($clock): [llength $order] flops on [dict size $leaves] leaves, $hops hops between leaves, $removed repeaters removed"
+  }
+}
+
+# CHAIN HEADS
+# A scan input may arrive as late as the top's west wire allows in func
+# mode, and as early as the mean arrival, so the first flop of a chain has
+# a window of about 20 ps between setup and hold. On a late leaf it missed
+# hold unless its input was padded past setup (P12: hold +3.8 ps with setup
+# +13.7 ps at global route). Once the tree is timed, each chain starts on
+# the leaf that is earliest at the fast corner among its first few.
+proc scan_early_heads {leaves} {
+  set fast [lindex $::env(KIT_CORNERS) end]
+  foreach spec $::env(SCAN_CHAINS) {
+    lassign [split $spec :] clock bit
+    lassign [scan_walk $bit] head output_buffer chain passed
+    set runs {}
+    foreach inst $chain {
+      set leaf [scan_leaf $inst]
+      if {[llength $runs] && [lindex $runs end 0] eq $leaf} {
+        lset runs end 1 [concat [lindex $runs end 1] [list $inst]]
+      } else {
+        lappend runs [list $leaf [list $inst]]
+      }
+    }
+    set best 0
+    set best_latency ""
+    for {set index 0} {$index < min($leaves, [llength $runs] - 1)} {incr index} {
+      set first [lindex $runs $index 1 0]
+      set latency [dict get [flow_sink_latency [get_pins [$first getName]/CLK]] $fast]
+      set latency [lindex $latency 0]
+      if {$best_latency eq "" || $latency < $best_latency} {
+        set best $index
+        set best_latency $latency
+      }
+    }
+    if {$best == 0} {
+      puts "scan chain $bit ($clock): starts on its earliest leaf"
+      continue
+    }
+    set order [concat [lindex $runs $best 1] {*}[lmap run [lreplace $runs $best $best] {lindex $run 1}]]
+    set last [scan_connect $head $order]
+    if {$last ne [scan_output_net [lindex $chain end]]} {
+      error "scan chain $bit: its last flop moved"
+    }
+    puts [format "scan chain %s (%s): starts on leaf %d of its first %d, %.1f ps at %s" $bit $clock $best $leaves $best_latency $fast]
   }
 }

@@ -7,7 +7,11 @@ flow_read_sdc
 # CORE SIZE
 # Sized for the utilization after routing, with the cells' growth from the
 # scan netlist to routing.
+# Spare cells stay out of the sizing area, so that the core keeps its size;
+# they count in the routed utilization.
+source flow/spares.tcl
 lassign [flow_report_cells scan] cells cell_area macro_area
+set cell_area [expr {$cell_area - [spare_area]}]
 set core_area [expr {($cell_area * $::env(FLOOR_GROWTH) + $macro_area) / $::env(FLOOR_UTILIZATION)}]
 set step 1.08
 set width [expr {$step * ceil(sqrt($core_area / $::env(FLOOR_ASPECT)) / $step)}]

@@ -55,6 +55,12 @@ export GRT_ADJUSTMENTS := M2 0.5 M3 0.4 M4-M6 0.15
 export GRT_SETUP_MARGIN := 10
 export REPAIR_SLEW_MARGIN := 20
 
+# A metal-only fix can add no hold buffer, so sign-off must keep 5 ps of
+# hold at FF, and flat timing reads 4 to 6 ps worse inside the partition
+# than alone. Routing cost P6 5.3 ps of hold against global route, so hold
+# is repaired with 15 ps in hand.
+export REPAIR_HOLD_MARGIN := 15
+
 # ABSTRACT
 # Views come from the routed and extracted partition. A view from an earlier
 # stage gives the top a clock latency that the routed partition does not
