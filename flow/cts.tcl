@@ -131,7 +131,7 @@ estimate_parasitics -placement
 report_cts -out_file $build/reports/cts_tree.rpt
 flow_report_clock_tree tree
 flow_hook cts tree
-scan_early_heads 4
+scan_early_heads $::env(CTS_SCAN_HEAD_LEAVES)
 estimate_parasitics -placement
 
 # REPAIR

@@ -319,8 +319,9 @@ proc scan_early_heads {leaves} {
     set best_latency ""
     for {set index 0} {$index < min($leaves, [llength $runs] - 1)} {incr index} {
       set first [lindex $runs $index 1 0]
-      set latency [dict get [flow_sink_latency [get_pins [$first getName]/CLK]] $fast]
-      set latency [lindex $latency 0]
+      set latencies [flow_sink_latency [get_pins [$first getName]/CLK]]
+      if {![dict exists $latencies $fast]} continue
+      set latency [lindex [dict get $latencies $fast] 0]
       if {$best_latency eq "" || $latency < $best_latency} {
         set best $index
         set best_latency $latency

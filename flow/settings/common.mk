@@ -42,6 +42,11 @@ export CTS_CLUSTER_DIAMETER := 24
 export CTS_SETUP_MARGIN := 0
 export CTS_MACRO_BUFFER :=
 
+# Each chain starts on the earliest leaf at FF among its first few (see
+# scan_early_heads). Among four, P13's partition kept a head 17.8 ps after
+# the mean arrival and routed with +2.7 ps of hold on its scan input.
+export CTS_SCAN_HEAD_LEAVES := 16
+
 # PLACE
 # A level may cap the wire between repeaters, in um. Every optional setting
 # stands here, empty, so that a level's make never takes another level's
