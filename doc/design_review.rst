@@ -153,6 +153,52 @@ The closure of both levels changed the partition's views and the top's boundary,
      - The partitions' output registers stay the transmit port registers, and the top adds only a buffer at each port, BUFx4 on the outputs and BUFx2 on tx_ready, inside the 50 ps and 35 ps that the partition's budget leaves the top.
      - the port budgets in both levels' sign-off, and the bench's latency runs
 
+Spare cells for release 1.1
+---------------------------
+
+Release 1.1 adds spare cells to both levels for later metal-only fixes ("Crombec-ETM specification", section "Spare cells").
+The change was reviewed against the requirements, the specification and the figures of the 1.0 release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - A spare flop created at the floorplan is never swapped to SDFH, so the stitcher leaves it off every chain and full scan is false. A flop that is already dont-touch stops the scan swap (ODB-0362), SI stitching (ODB-0369) and the tree builder (ODB-0370), and hold repair on its SI hop.
+     - serious
+     - Spare flops are created as SDFHx1 in the scan stage, placed firm with their group, clocked by the tree and stitched, and become dont-touch only after the last hold repair. Spare gates and ties are dont-touch from the start.
+     - scripts/check_spares.py on each level's final database (flops on their clock's leaf and on a chain, dont-touch), and the scan shift simulation through every chain
+   * - R24
+     - The floorplan sizes the core from the scan netlist's cell area in 1.08 um steps, and 1.0's core was 11.6 um2 of cells below the next step. Twelve groups of 2.04 um2 would grow the die to 115.56 x 101.52 um, 11,731.7 um2, over the 11,700 um2 goal, and move the partition pins.
+     - serious
+     - The floorplan leaves spare cells out of the sizing area, so the core stays at 112.32 x 99.36 um, and they count in the routed utilization.
+     - sign-off's die_area_um2 goal and scripts/check_floorplan.py's routed utilization
+   * - R25
+     - A metal-only fix can add no buffer and swap no cell, and 1.0 held hold at FF by only +0.9 ps in the partition. An inserted spare gate with up to 50 um of wire costs about 50 ps at SS, against setup slack of +17.0 ps and +11.3 ps.
+     - serious
+     - Hold at FF keeps at least +5 ps at sign-off in both levels and modes. The specification states that a path with less than about 50 ps of setup slack at SS needs a base-layer fix, and that a fix routes only its changed nets.
+     - sign-off hold at FF at both levels, and flat timing across the hierarchy
+   * - R26
+     - Tied spare inputs, unconnected outputs and tie nets are not structure findings, and an allowance that matches no finding fails sign-off.
+     - serious
+     - No allowance is listed for spare cells.
+     - sign-off's structure check at both levels
+   * - R27
+     - Chains never mix clock domains, so a tod_clk register cannot be made from a clk spare. The strip's tx_ buffers are about 105 um from the nearest north-band group, across partitions that the top crosses on M7 only.
+     - minor
+     - One spare flop pair on tod_clk by the time-of-day counter, on its chain, and one group without flops in the strip's spare rows under each partition.
+     - scripts/check_spares.py's distance and clock figures at the top
+   * - R28
+     - SDFHx1 has only QN, which drives the next flop's SI, and without a TIEHI each constant 1 would cost a spare inverter.
+     - minor
+     - QN drives scan only, and each group has a TIEHI.
+     - none needed
+
 Runs that cover R8 to R12
 -------------------------
 

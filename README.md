@@ -4,17 +4,19 @@ Crombec-ETM is the egress traffic manager of one pipe of a VOQ line-card packet 
 It takes one 64-bit descriptor per cycle from the switch fabric, replicates multicast descriptors through group chains, queues every descriptor in one of 128 queues and schedules them by strict priority and DWRR onto sixteen 100GbE transmit links.
 It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, and four placements of one hardened partition, etm_partition, with 22 SRAMs.
 
-The design is **signed off**, and this is release 1.0.
-The release run, `make release` on commit `dec626e` from an empty build folder of a clean clone, built both levels to GDS (partition run P11, top run T25), and its plain `signoff run` ended SIGNOFF PASS at etm_partition and at etm_top.
-The make's runs with the release bars stopped at once with SIGNOFF ERROR, since signoff 1.6d refuses `--record` in a release run; in the same clone and build folder we then ran `signoff run --release` at each level, the command that `make release` runs from commit `e272f7e` on, and both ended SIGNOFF PASS.
-Every one of the project's own checks passed in the make on the same layouts, flat timing across the hierarchy included, and the make wrote every hand-off view (runs/release.rst).
-The figures below come from that run unless a row says otherwise; the commits after `dec626e` change only the sign-off recipe of `make release` and documents.
+The design is **signed off** as release 1.0, made by the release run of commit `dec626e` (partition run P11, top run T25): SIGNOFF PASS at etm_partition and at etm_top in both modes, plain and with `--release`, with every project check passed and every hand-off view written (runs/release.rst).
+
+Release 1.1, the same design with spare cells for metal-only fixes, is **in progress**.
+The flow places the spare groups in both levels and keeps hold at FF at least 5 ps in hand.
+Its partition build P14 (commit `ae9edd1`) ends SIGNOFF PASS with hold +7.3 ps, and the top's development build T26, on the views of the earlier partition build P13, ends SIGNOFF PASS with hold +5.6 ps and meets hold by 8.0 ps in flat timing.
+The top on P14's views, its record run and the release run of 1.1 are still to be made (section "Release 1.1").
+The table below gives release 1.0's figures.
 
 ![Top level after routing, release run T25](runs/images/etm_top_final.png)
 
 ## Targets and results
 
-The layout and sign-off figures come from the release run on commit `dec626e`: partition P11 and top T25, whose databases equal P10's and T24's byte for byte (runs/release.rst). runs/signoff.csv is the record that its sign-off runs compared against, written by the record runs of P9 and T24; every figure in it equals the release run's.
+The layout and sign-off figures come from the release run on commit `dec626e`: partition P11 and top T25, whose databases equal P10's and T24's byte for byte (runs/release.rst). runs/signoff.csv at commit `e272f7e` is the record that its sign-off runs compared against, written by the record runs of P9 and T24; every figure in it equals the release run's. From commit `ae9edd1` on, its etm_partition rows are the record run of P14 (release 1.1), and its etm_top rows are still 1.0's.
 Bench figures come from `make test` on the frozen RTL (commit `c3d7def`), which every sign-off run repeats.
 
 | Target | Specification | Measured | From |
@@ -56,17 +58,63 @@ Closed:
 - Withdrawn-macro check (fakeregfile_128x64) on every netlist and database, the four-state simulation and the link-array assertions, all in CI.
 
 Open:
+- Release 1.1 (section "Release 1.1"): the top on P14's views, the top's record run and the release run. Until then the release is 1.0, and 1.1's hold reserve at the top rests on T26 (+5.6 ps at sign-off, +8.0 ps flat).
 - The release bars ran by hand after the make rather than inside it (above). A `make release` of commit `e272f7e` or later runs them in the one command; it has not been run.
-- The margins are thin: hold +4.4 ps at FF in the top (into head bank 2), +0.9 ps in the partition, and flat hold +4.4 ps. The top's IR drop keeps 0.07 points of its 2.0% share.
+- In 1.0 the margins are thin: hold +4.4 ps at FF in the top (into head bank 2), +0.9 ps in the partition, and flat hold +4.4 ps. The top's IR drop keeps 0.07 points of its 2.0% share, and 0.06 in T26.
 - After detailed routing the four partition clock pins spread by 10.9 ps at SS (1.4 ps at global route). It is traced in part to the trunk's routed wires (runs/release.rst, T24) and not changed: the hierarchy's skew of 70.4 ps keeps 29.6 ps of the 100 ps limit.
 - The top's DRC ran on 174 of its 867 windows, as sign-off draws them.
 - Mutant survivors at the partition's draw: the admission term of the link-array write enable and the link array's reset enable. Both change only link rows that no pop uses, so no port shows them. The verification plan in the specification gives the reasoning, and scripts/link_array_check.sh asserts it in every partition under the bench's twelve runs (runs/partition_mutants.rst). One branch of the steering unit (enq_valid high with enq_ready low outside reset) is not reached, since enq_ready falls and rises with the unit's reset and test_mode is static.
 - Both levels are over their cell estimates, the top by 62% since the per-port credit and space accounting (review rows R16 and R17).
 - Timing, power and IR figures that include the SRAMs rest on the kit's typical-only SRAM views and are estimates.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with spare cells designed into both levels, so that a functional fix found after tape-out can be made in metal and vias alone.
+The RTL, the ports, pins, outline and modes, and every target stay as in 1.0.
+The specification gives the design ("Crombec-ETM specification", section "Spare cells") and doc/design_review.rst its review (rows R23 to R28).
+
+What changed in the flow:
+- Each spare group holds 15 LVT gates and ties (two INVx1, two BUFx2, two NAND2x1, two NOR2x1, AND2x2, OR2x2, XOR2x1, AOI22x1, OAI22x1, TIELOx1, TIEHIx1) and two SDFHx1, 17 cells of 2.04 um2. The plans are flow/LEVEL/spares.json.
+- The scan stage creates the spare flops on scan_en and their clock, so that the chains and the tree take them; after global placement the flow creates the gates and ties, ties every input to the group's TIELO, and places the whole group firm at its grid site (flow/spares.tcl). Gates and ties are dont-touch from then on, and the flops after the last hold repair at global route.
+- The partition's floorplan leaves the spares out of the sizing area, so its core stays at 112.32 x 99.36 um.
+- Hold is repaired with 15 ps in hand in the partition (20 ps in the top, as before), and each scan chain starts on the earliest at FF of its first 16 leaves, since a chain's first flop has only about 20 ps between setup and hold on its scan input in func mode (runs/spares.rst).
+- scripts/check_spares.py holds a database to its plan (placement, ties, dont-touch, clock, chains, and the distance from every logic cell to a group). `make signoff` runs it on both final databases and CI on the placed partition, and tests/cases/spares/break_spares.py shows it failing on a broken copy (doc/checks.rst).
+- The hand-off writes each level's spare-cell table, LEVEL.spares.csv, from the final database (scripts/spare_table.py), and doc/integration.rst says how a metal-only fix uses it.
+
+| Spares | Groups | Cells | Share of the level's cells | Farthest logic cell from a group |
+|---|---|---|---|---|
+| etm_partition | 12 on a 4 x 3 grid | 204 (24 flops) | 0.6% of 34,000 | 22.2 um (at most 25) |
+| etm_top, north band | 18 on a 9 x 2 grid | 306 (36 flops) | | 31.5 um (at most 40) |
+| etm_top, south strip | 4, one under each partition, no flops | 60 | | 55.2 um (at most 60) |
+| etm_top, tod_clk | 1 flop pair with its TIELO, by the time-of-day counter | 3 (2 flops) | 0.9% of the top's 39,000 in all | |
+
+Targets against the 1.1 builds so far. The partition figures are P14's record run, a full sign-off run at commit `ae9edd1`; the top figures are T26's, a development build with CTS_SCAN_HEAD_LEAVES at 4, on P13's views, and its sign-off run with P13 beside it.
+
+| Target | Specification | 1.0 (P11, T25) | 1.1 so far | From |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS at both levels, plain and with `--release` | met | partition SIGNOFF PASS (28 passed, lock compared); top SIGNOFF PASS (29 passed, in a copy without the locked limits beside it); no `--release` run yet | P14 record run, T26 sign-off |
+| Setup at SS | no negative slack | +17.0 ps, +11.3 ps | partition +11.7 ps (scan_in[1] into its chain's first flop); top +16.3 ps (the walker's entry_first into its walk gate) | P14 and T26 sign-off |
+| Hold at FF, both modes | at least +5 ps for a metal-only fix | +0.9 ps, +4.4 ps | partition +7.3 ps (scan_in[0] into its chain's first flop); top +5.6 ps (tx_ready[11] into u_part2) | P14 and T26 sign-off |
+| Flat timing | no negative slack, hold at least +5 ps | func setup +13.2 ps, hold +4.4 ps; shift hold +5.3 ps | func setup +16.3 ps at SS, hold +8.0 ps at FF; shift hold +8.0 ps (T26 with P13) | scripts/flat_timing.sh |
+| Clock insertion and skew | 350 ps and 80 ps in a partition, 595 ps and 100 ps across | 258.8 and 56.7 ps; 406.9 and 70.4 ps | 255.5 and 49.2 ps in P13; 415.8 and 71.5 ps across T26 and P13 at SS | scripts/flat_timing.sh --clock-tree |
+| Port registers | within 45 ps of the mean | 9.9 ps and 14.8 ps | partition 26.9 ps at SS (the first flop of chain 0, now on an early leaf); top 27.4 ps at SS | P14 and T26 sign-off |
+| Partition utilization | 54% after routing | 53.8% | 54.6% with the spares | P14, scripts/check_floorplan.py |
+| Outline | partition at most 11,700 um2, top at most 86,000 um2 | 11,622 and 84,068 um2 | unchanged | P14 and T26 sign-off |
+| Static IR drop | 1.0% partition, 2.0% top | 0.586/0.626%, 1.934/1.927% | partition 0.602% VDD, 0.665% VSS; top 1.938% VDD, 1.930% VSS (estimates) | P14 and T26 sign-off |
+| Power | none | 32.4 mW a partition, 167.2 mW | partition 32.4 mW; top 167.5 mW (estimates) | P14 and T26 sign-off |
+| Scan chains | at most about 1,600 flops | 1,487 and 1,580 | 1,493 and 1,589 | P14, T26 |
+| Spare cells | every planned spare in place, every logic cell near a group | none | partition and top pass scripts/check_spares.py | P14, T26 |
+
+Still to do for 1.1, in this order:
+- The top on P14's views (T27), then `make record` for the top's rows of runs/signoff.csv.
+- The release run: one uninterrupted `make release` of one commit in a clean clone with an empty build folder, with both `--release` runs inside it. It took 4 h 15 min on one machine for 1.0 (partition detailed routing 54 minutes), while on another the partition's detailed routing alone took 2 h 7 min, so it should start early in a session.
+- The project checks on P14 and T27. On P13 and T26 every one of them ran and passed: flat timing and the clock tree, the scan shift simulation through all 21 chains, floorplan, channels, SLVT share, spare cells and withdrawn macro (runs/spares.rst); the four-state and link-array runs do not depend on the layout and pass in CI.
+
 ## Release 1.0
 
-Release 1.0 is the release run on commit `dec626e` (runs/release.rst). Its exit criteria:
+Release 1.0 is the release run on commit `dec626e` (runs/release.rst).
+It can be built again from commit `e272f7e`, which holds `dec626e`'s design, flow and record and the corrected release recipe: `git checkout e272f7e` in a clean clone, then `make release`.
+Its exit criteria:
 
 | Exit criterion | State |
 |---|---|
@@ -84,12 +132,12 @@ Tools: the machine's `signoff` command (the project's sign-off), Yosys with read
 | `make test` | the test command: `signoff run --only lock,design,bench,coverage,mutants` at both levels |
 | `make model` | the Murphi models, outside CI |
 | `make part-place`, `make top-grt` and so on | the flow of a level up to a stage; stages are synth, scan, floorplan, pdn, place, cts, grt, route and final, and part-abstract and top-abstract write a level's LEF and Liberty views |
-| `make handoff` | the hand-off views of both levels in build/handoff/ (GDS, netlists, DEF, SPEF, SDC by mode, LEF and Liberty, scan chains), the macro table and a manifest, building whatever is out of date first; part-handoff and top-handoff write one level |
-| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, then the project's own checks and the hand-off; outside CI, it takes about four and a quarter hours on four threads (the release run's `make release` took 4 h 15 min) |
+| `make handoff` | the hand-off views of both levels in build/handoff/ (GDS, netlists, DEF, SPEF, SDC by mode, LEF and Liberty, scan chains, spare cells), the macro table and a manifest, building whatever is out of date first; part-handoff and top-handoff write one level |
+| `make signoff` | rebuilds both levels to GDS, runs `signoff run` on each, then the project's own checks and the hand-off; outside CI, it took 4 h 15 min in 1.0's release run on one machine, where another machine needed 2 h 7 min for the partition's detailed routing alone |
 | `make release` | `make signoff` with a `signoff run --release` at each level beside the plain run, in build/signoff/LEVEL-release; the release bars compare the figures with the committed runs/signoff.csv |
 | `make record` | after a change that moves the figures: a `signoff run --record` at each level in a run of its own, which writes runs/signoff.csv for the next commit |
 | `make bump-sources` | writes the feed points under the top's bumps, from its layout, into signoff/etm_top.sources.toml; `make signoff` stops if the committed points no longer match |
-| `bash .ci/run` | what CI runs: `make test`, the partition flow through placement, `signoff run --early` at both levels, and the floorplan, withdrawn-macro, four-state and link-array checks |
+| `bash .ci/run` | what CI runs: `make test`, the partition flow through placement, `signoff run --early` at both levels, and the floorplan, spare-cell, withdrawn-macro, four-state and link-array checks |
 
 build/ is a scratch folder and is never committed.
 
