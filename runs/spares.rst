@@ -69,6 +69,8 @@ In P13 the head of chain 3, u_free_list.free_total[1]_reg, is clocked 17.8 ps af
 Every other endpoint of P13 keeps at least +8.0 ps after routing, the worst into store bank 0.
 P13 routed clean in 54 minutes on eight threads (10,169, 1,246, 715, 16, 1 and 0 markers) at 54.6% utilization, with setup +13.9 ps at SS, insertion 256.4 ps and skew 50.1 ps at SS.
 
+After P13's place and cts stages, scan_chains.tcl took a guard that passes by a leaf without a fast latency, which T26's first tree needed and which no stage of P13 reaches, and we advanced P13's place and cts stamps to it by hand instead of running them again. P14 ran its own place and cts with it, and a later `make part-final part-abstract` found every stage of P14 up to date with the committed flow.
+
 P14 starts chains 0, 2 and 3 on leaves 8, 13 and 8 of their first 16, at 129.4, 143.1 and 129.9 ps at FF after the tree, and chain 1 on its first.
 It routed clean in 56 minutes, with setup +13.4 ps at SS and hold +8.1 ps at FF, and its record run ended::
 
