@@ -17,16 +17,16 @@ etm_partition,wire_length_um,197985
 etm_top,bench_dequeue_latency,4
 etm_top,bench_dequeue_rate,1
 etm_top,bench_unicast_latency,5
-etm_top,cell_area_um2,5728.77
+etm_top,cell_area_um2,5750.44
 etm_top,core_area_um2,82626.6
 etm_top,die_area_um2,84068.3
 etm_top,excepted_endpoints,76
 etm_top,exceptions,12
-etm_top,hold_slack_ns,0.004358
+etm_top,hold_slack_ns,0.009785
 etm_top,max_delays_ns,1.111
 etm_top,period_ns,1.111
-etm_top,power_mw,167.159
-etm_top,setup_slack_ns,0.011292
+etm_top,power_mw,167.492
+etm_top,setup_slack_ns,0.01922
 etm_top,synth_cells,27568
-etm_top,timed_endpoints,29541
-etm_top,wire_length_um,385698
+etm_top,timed_endpoints,29617
+etm_top,wire_length_um,387573
