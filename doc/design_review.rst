@@ -226,3 +226,34 @@ Each run below is recorded in runs/, and each figure is sign-off's own unless th
    * - R12
      - release run: partition P11 and top T25, sign-off runs (clocks)
      - Met. Partition port registers lie within 9.9 ps of the mean arrival at SS, 8.9 ps at TT and 8.5 ps at FF, and the top's within 12.4, 13.7 and 14.8 ps, against 55.5 ps. The top passes all 16 items of the clocks check, port skew in both modes at SS, TT and FF among them.
+
+Runs that cover R23 to R28
+--------------------------
+
+Release 1.1's release run is still to be made; until then these rows rest on the record runs of partition P14 and top T27 (runs/spares.rst), development builds of the release's flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - ID
+     - Run
+     - Result
+   * - R23
+     - P14 and T27: scripts/check_spares.py on both final databases, scripts/scan_shift_sim.py
+     - Met. 24 spare flops in the partition and 38 in the top are on scan_en, on their clocks without a gate, chained and dont-touch; the shift simulation passes through all 21 chains.
+   * - R24
+     - P14: record run (die_area_um2) and scripts/check_floorplan.py
+     - Met. The die stays at 11,622 um2 and the core at 112.32 x 99.36 um; routed utilization 54.6% with the spares.
+   * - R25
+     - P14 and T27: record runs, scripts/flat_timing.sh on both
+     - Met. Hold at FF is +7.3 ps in the partition and +9.8 ps in the top in both modes; flat hold +7.9 ps at SS and +8.7 ps at FF in func, +8.7 ps at FF in shift.
+   * - R26
+     - P14 and T27: record runs (structure)
+     - Met. The structure check passes at both levels with no allowance for spare cells.
+   * - R27
+     - T27: scripts/check_spares.py
+     - Met. Every logic cell of the north band lies within 31.5 um of a group (at most 40), and of the strip within 55.2 um (at most 60); chain 20 (tod_clk) holds the tod_clk pair.
+   * - R28
+     - none needed
+     - The spare check holds each spare flop's QN to scan only.

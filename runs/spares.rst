@@ -101,8 +101,49 @@ Its sign-off run, with P13 beside it, ended::
    SIGNOFF PASS etm_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 That run had no locked limits beside it, so lock was not compared, and it timed the top against P13's views, which P14 replaces.
-The top on P14's views (T27) is the next run, and the record and release runs of 1.1 follow it.
+The top on P14's views (T27) follows.
+
+T27: the top on P14's views
+---------------------------
+
+T27 is the top built by the committed flow (flow content of commit ae9edd1) on P14's routed views, in the build folder that holds P14, on four threads and eight for detailed routing.
+Global route repaired hold to +20.0 ps at FF and left setup at +28.4 ps at SS.
+Detailed routing went 10,420, 1,897, 1,349, 29, 3, 2, 2 and 0 markers (route stage 90 minutes, 20.3 GB); after it setup is +19.2 ps at SS and hold +8.8 ps at FF in the flow's own timing, and the routed ECO swapped no cell.
+Its record run (``signoff run signoff/etm_top.toml -j 7 --record``, beside P14's record run, lock compared) ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   slack pass setup/func/SS 0.01922 ns (at least 0), u_mcast_walker.entry_first_reg/QN to u_mcast_walker.u_walk_gate.u_icg/ENA
+   slack pass hold/func/FF 0.009785 ns (at least 0), scan_in[16] to u_tod.gen_gray_sync[12].u_sync.first_stage_reg/SI
+   slack pass hold/shift/FF 0.009785 ns (at least 0), scan_in[16] to u_tod.gen_gray_sync[12].u_sync.first_stage_reg/SI
+   clocks pass port_skew/func/SS/clk: 0.021786 ns (at most 0.05555), u_mcast_walker.gen_space[12].in_flight[4]_reg/CLK at 0.3434, mean 0.3651; 0 of 115 port registers over
+   ir pass drop/VDD: 1.9376 % (at most 2), 13.6 mV at u_part1 (189, 53.007)
+   ir pass drop/VSS: 1.9301 % (at most 2), 13.5 mV at u_part3 (437.832, 52.623)
+   figures: ... cell_area_um2=5750.4 wire_length_um=3.8757e+05 power_mw=167.49 period_ns=1.111 setup_slack_ns=0.01922 hold_slack_ns=0.009785 ...
+   SIGNOFF PASS etm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote the top's rows of runs/signoff.csv (commit d2f33e9); the partition's rows are P14's record run.
+Hold at the top is +9.8 ps at FF in both modes, on the scan input of chain 16's first flop, against +5.6 ps on T26 and +4.4 ps in 1.0; tx_ready into the partitions, T26's worst, is no longer the worst path.
+The project's checks, run one by one with the commands of ``make signoff`` on P14 and T27, all passed.
+Flat timing::
+
+   PASS func SS setup: worst slack 17.2 ps
+   PASS func SS hold: worst slack 7.9 ps
+   PASS func FF hold: worst slack 8.7 ps
+   PASS shift SS hold: worst slack 10.4 ps
+   PASS shift FF hold: worst slack 8.7 ps
+
+The clock tree check gives 255.2 ps of insertion and 46.6 ps of skew in the partition at SS, and 437.7 ps and 83.0 ps across the hierarchy at SS (279.0 and 51.1 ps at FF), against T26's 415.8 and 71.5 ps at SS.
+The widest pair runs from a register of u_part0 to u_mcast_walker.gen_entry[1].body[14]_reg, the latest sink, in the top's own tree; we have not traced why that sink came later than on T26, and the skew keeps 17.0 ps of the 100 ps limit.
+The scan shift simulation passes through all 21 chains, the SLVT share is 3.4% with the four partitions (2.8% in the top's own cells, 3.5% in the partition), channels are 9.9 um with no cells, and the floorplan, withdrawn-macro, four-state and link-array checks pass.
+The spare check passes at both levels::
+
+   etm_partition: 204 of 204 planned spares present, box core: worst 22.18 um (at most 25)
+   etm_top: 369 of 369 planned spares present, box north_band: worst 31.51 um (at most 40), box strip: worst 55.19 um (at most 60)
+
+T27 is a development build: the release run of 1.1 builds both levels again from an empty folder.
 
 .. image:: images/etm_partition_final_p14.png
 
 .. image:: images/etm_top_final_t26.png
+
+.. image:: images/etm_top_final_t27.png

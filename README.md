@@ -8,15 +8,15 @@ The design is **signed off** as release 1.0, made by the release run of commit `
 
 Release 1.1, the same design with spare cells for metal-only fixes, is **in progress**.
 The flow places the spare groups in both levels and keeps hold at FF at least 5 ps in hand.
-Its partition build P14 (commit `ae9edd1`) ends SIGNOFF PASS with hold +7.3 ps, and the top's development build T26, on the views of the earlier partition build P13, ends SIGNOFF PASS with hold +5.6 ps and meets hold by 8.0 ps in flat timing.
-The top on P14's views, its record run and the release run of 1.1 are still to be made (section "Release 1.1").
+Its record runs, of partition build P14 (commit `ae9edd1`) and of the top T27 on P14's views (same flow), end SIGNOFF PASS at both levels with the locked limits compared: hold +7.3 ps in the partition and +9.8 ps in the top at FF, and +7.9 ps in flat timing; every project check passes on them.
+The release run of 1.1 is still to be made (section "Release 1.1").
 The table below gives release 1.0's figures.
 
 ![Top level after routing, release run T25](runs/images/etm_top_final.png)
 
 ## Targets and results
 
-The layout and sign-off figures come from the release run on commit `dec626e`: partition P11 and top T25, whose databases equal P10's and T24's byte for byte (runs/release.rst). runs/signoff.csv at commit `e272f7e` is the record that its sign-off runs compared against, written by the record runs of P9 and T24; every figure in it equals the release run's. From commit `ae9edd1` on, its etm_partition rows are the record run of P14 (release 1.1), and its etm_top rows are still 1.0's.
+The layout and sign-off figures come from the release run on commit `dec626e`: partition P11 and top T25, whose databases equal P10's and T24's byte for byte (runs/release.rst). runs/signoff.csv at commit `e272f7e` is the record that its sign-off runs compared against, written by the record runs of P9 and T24; every figure in it equals the release run's. From commit `d2f33e9` on, it holds release 1.1's record: the etm_partition rows from the record run of P14 (commit `ae9edd1`) and the etm_top rows from that of T27 (the same flow).
 Bench figures come from `make test` on the frozen RTL (commit `c3d7def`), which every sign-off run repeats.
 
 | Target | Specification | Measured | From |
@@ -58,9 +58,9 @@ Closed:
 - Withdrawn-macro check (fakeregfile_128x64) on every netlist and database, the four-state simulation and the link-array assertions, all in CI.
 
 Open:
-- Release 1.1 (section "Release 1.1"): the top on P14's views, the top's record run and the release run. Until then the release is 1.0, and 1.1's hold reserve at the top rests on T26 (+5.6 ps at sign-off, +8.0 ps flat).
+- Release 1.1 (section "Release 1.1"): the release run. Until then the release is 1.0; 1.1's figures come from the record runs of P14 and T27.
 - The release bars ran by hand after the make rather than inside it (above). A `make release` of commit `e272f7e` or later runs them in the one command; it has not been run.
-- In 1.0 the margins are thin: hold +4.4 ps at FF in the top (into head bank 2), +0.9 ps in the partition, and flat hold +4.4 ps. The top's IR drop keeps 0.07 points of its 2.0% share, and 0.06 in T26.
+- In 1.0 the margins are thin: hold +4.4 ps at FF in the top (into head bank 2), +0.9 ps in the partition, and flat hold +4.4 ps. The top's IR drop keeps 0.07 points of its 2.0% share, and 0.06 in T26 and T27.
 - After detailed routing the four partition clock pins spread by 10.9 ps at SS (1.4 ps at global route). It is traced in part to the trunk's routed wires (runs/release.rst, T24) and not changed: the hierarchy's skew of 70.4 ps keeps 29.6 ps of the 100 ps limit.
 - The top's DRC ran on 174 of its 867 windows, as sign-off draws them.
 - Mutant survivors at the partition's draw: the admission term of the link-array write enable and the link array's reset enable. Both change only link rows that no pop uses, so no port shows them. The verification plan in the specification gives the reasoning, and scripts/link_array_check.sh asserts it in every partition under the bench's twelve runs (runs/partition_mutants.rst). One branch of the steering unit (enq_valid high with enq_ready low outside reset) is not reached, since enq_ready falls and rises with the unit's reset and test_mode is static.
@@ -88,27 +88,28 @@ What changed in the flow:
 | etm_top, south strip | 4, one under each partition, no flops | 60 | | 55.2 um (at most 60) |
 | etm_top, tod_clk | 1 flop pair with its TIELO, by the time-of-day counter | 3 (2 flops) | 0.9% of the top's 39,000 in all | |
 
-Targets against the 1.1 builds so far. The partition figures are P14's record run, a full sign-off run at commit `ae9edd1`; the top figures are T26's, a development build with CTS_SCAN_HEAD_LEAVES at 4, on P13's views, and its sign-off run with P13 beside it.
+Targets against the 1.1 builds so far: the record runs of P14 (commit `ae9edd1`) and T27 (the top on P14's views, the same flow), full sign-off runs with the locked limits compared, and the project's checks on those two builds (runs/spares.rst). They are development builds; the release run is to come.
 
 | Target | Specification | 1.0 (P11, T25) | 1.1 so far | From |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, plain and with `--release` | met | partition SIGNOFF PASS (28 passed, lock compared); top SIGNOFF PASS (29 passed, in a copy without the locked limits beside it); no `--release` run yet | P14 record run, T26 sign-off |
-| Setup at SS | no negative slack | +17.0 ps, +11.3 ps | partition +11.7 ps (scan_in[1] into its chain's first flop); top +16.3 ps (the walker's entry_first into its walk gate) | P14 and T26 sign-off |
-| Hold at FF, both modes | at least +5 ps for a metal-only fix | +0.9 ps, +4.4 ps | partition +7.3 ps (scan_in[0] into its chain's first flop); top +5.6 ps (tx_ready[11] into u_part2) | P14 and T26 sign-off |
-| Flat timing | no negative slack, hold at least +5 ps | func setup +13.2 ps, hold +4.4 ps; shift hold +5.3 ps | func setup +16.3 ps at SS, hold +8.0 ps at FF; shift hold +8.0 ps (T26 with P13) | scripts/flat_timing.sh |
-| Clock insertion and skew | 350 ps and 80 ps in a partition, 595 ps and 100 ps across | 258.8 and 56.7 ps; 406.9 and 70.4 ps | 255.5 and 49.2 ps in P13; 415.8 and 71.5 ps across T26 and P13 at SS | scripts/flat_timing.sh --clock-tree |
-| Port registers | within 45 ps of the mean | 9.9 ps and 14.8 ps | partition 26.9 ps at SS (the first flop of chain 0, now on an early leaf); top 27.4 ps at SS | P14 and T26 sign-off |
+| Sign-off | SIGNOFF PASS at both levels, plain and with `--release` | met | SIGNOFF PASS at both levels (28 and 29 passed, lock compared) in the record runs; no `--release` run yet | P14 and T27 record runs |
+| Setup at SS | no negative slack | +17.0 ps, +11.3 ps | partition +11.7 ps (scan_in[1] into its chain's first flop); top +19.2 ps (the walker's entry_first into its walk gate) | P14 and T27 record runs |
+| Hold at FF, both modes | at least +5 ps for a metal-only fix | +0.9 ps, +4.4 ps | partition +7.3 ps (scan_in[0] into its chain's first flop); top +9.8 ps (scan_in[16] into the first flop of chain 16) | P14 and T27 record runs |
+| Flat timing | no negative slack, hold at least +5 ps | func setup +13.2 ps, hold +4.4 ps; shift hold +5.3 ps | func setup +17.2 ps at SS, hold +7.9 ps at SS and +8.7 ps at FF; shift hold +8.7 ps at FF | P14 and T27, scripts/flat_timing.sh |
+| Clock insertion and skew | 350 ps and 80 ps in a partition, 595 ps and 100 ps across | 258.8 and 56.7 ps; 406.9 and 70.4 ps | 255.2 and 46.6 ps in the partition; 437.7 and 83.0 ps across the hierarchy, at SS | P14 and T27, scripts/flat_timing.sh --clock-tree |
+| Port registers | within 45 ps of the mean | 9.9 ps and 14.8 ps | partition 26.9 ps at SS (the first flop of chain 0, now on an early leaf); top 21.8 ps at SS | P14 and T27 record runs |
 | Partition utilization | 54% after routing | 53.8% | 54.6% with the spares | P14, scripts/check_floorplan.py |
-| Outline | partition at most 11,700 um2, top at most 86,000 um2 | 11,622 and 84,068 um2 | unchanged | P14 and T26 sign-off |
-| Static IR drop | 1.0% partition, 2.0% top | 0.586/0.626%, 1.934/1.927% | partition 0.602% VDD, 0.665% VSS; top 1.938% VDD, 1.930% VSS (estimates) | P14 and T26 sign-off |
-| Power | none | 32.4 mW a partition, 167.2 mW | partition 32.4 mW; top 167.5 mW (estimates) | P14 and T26 sign-off |
-| Scan chains | at most about 1,600 flops | 1,487 and 1,580 | 1,493 and 1,589 | P14, T26 |
-| Spare cells | every planned spare in place, every logic cell near a group | none | partition and top pass scripts/check_spares.py | P14, T26 |
+| Outline | partition at most 11,700 um2, top at most 86,000 um2 | 11,622 and 84,068 um2 | unchanged | P14 and T27 record runs |
+| Static IR drop | 1.0% partition, 2.0% top | 0.586/0.626%, 1.934/1.927% | partition 0.602% VDD, 0.665% VSS; top 1.938% VDD, 1.930% VSS (estimates) | P14 and T27 record runs |
+| Power | none | 32.4 mW a partition, 167.2 mW | partition 32.4 mW; top 167.5 mW (estimates) | P14 and T27 record runs |
+| Scan chains | at most about 1,600 flops | 1,487 and 1,580 | 1,493 and 1,589; the shift simulation passes through all 21 chains | P14 and T27, scripts/scan_shift_sim.py |
+| SLVT share | at most 32% of cells | 3.6%, 2.8%, 3.4% with the partitions | 3.5%, 2.8%, 3.4% with the partitions | P14 and T27, scripts/check_slvt_share.py |
+| Channels | at most 12 um, no cells | 9.9 um, no cells | 9.9 um, no cells | T27, scripts/check_channels.py |
+| Spare cells | every planned spare in place, every logic cell near a group | none | partition and top pass scripts/check_spares.py | P14 and T27 |
 
-Still to do for 1.1, in this order:
-- The top on P14's views (T27), then `make record` for the top's rows of runs/signoff.csv.
-- The release run: one uninterrupted `make release` of one commit in a clean clone with an empty build folder, with both `--release` runs inside it. It took 4 h 15 min on one machine for 1.0 (partition detailed routing 54 minutes), while on another the partition's detailed routing alone took 2 h 7 min, so it should start early in a session.
-- The project checks on P14 and T27. On P13 and T26 every one of them ran and passed: flat timing and the clock tree, the scan shift simulation through all 21 chains, floorplan, channels, SLVT share, spare cells and withdrawn macro (runs/spares.rst); the four-state and link-array runs do not depend on the layout and pass in CI.
+Still to do for 1.1:
+- The release run: one uninterrupted `make release` of one commit in a clean clone with an empty build folder, with both `--release` runs inside it, whose `--release` runs compare their figures with the record above. It took 4 h 15 min on one machine for 1.0 (partition detailed routing 54 minutes), while on another the partition's detailed routing alone took 2 h 7 min, so it should start early in a session. P14's detailed routing took 56 minutes and T27's 90 minutes on eight threads.
+- The clock skew across the hierarchy rose from 70.4 ps (1.0) and 71.5 ps (T26) to 83.0 ps at SS on T27, to the top's walker registers; it is inside the 100 ps limit and not yet traced.
 
 ## Release 1.0
 
