@@ -133,7 +133,8 @@ Flat timing::
    PASS shift FF hold: worst slack 8.7 ps
 
 The clock tree check gives 255.2 ps of insertion and 46.6 ps of skew in the partition at SS, and 437.7 ps and 83.0 ps across the hierarchy at SS (279.0 and 51.1 ps at FF), against T26's 415.8 and 71.5 ps at SS.
-The widest pair runs from a register of u_part0 to u_mcast_walker.gen_entry[1].body[14]_reg, the latest sink, in the top's own tree; we have not traced why that sink came later than on T26, and the skew keeps 17.0 ps of the 100 ps limit.
+The widest pair runs from a register of u_part0 to u_mcast_walker.gen_entry[1].body[14]_reg, the latest sink, in the top's own tree, and the skew keeps 17.0 ps of the 100 ps limit.
+A report_checks on T27's final database and SPEF at SS (to that register's D, full clock expanded) shows the sink behind its entry's clock gate, u_mcast_walker.gen_entry[1].u_gate, with three buffer levels after the gate, 95.3 ps from the gate's output to the register's clock pin on the late path, where the walk gate's branch has two levels; we have not traced why the tree builder made that branch deeper than on T26.
 The scan shift simulation passes through all 21 chains, the SLVT share is 3.4% with the four partitions (2.8% in the top's own cells, 3.5% in the partition), channels are 9.9 um with no cells, and the floorplan, withdrawn-macro, four-state and link-array checks pass.
 The spare check passes at both levels::
 

@@ -109,7 +109,7 @@ Targets against the 1.1 builds so far: the record runs of P14 (commit `ae9edd1`)
 
 Still to do for 1.1:
 - The release run: one uninterrupted `make release` of one commit in a clean clone with an empty build folder, with both `--release` runs inside it, whose `--release` runs compare their figures with the record above. It took 4 h 15 min on one machine for 1.0 (partition detailed routing 54 minutes), while on another the partition's detailed routing alone took 2 h 7 min, so it should start early in a session. P14's detailed routing took 56 minutes and T27's 90 minutes on eight threads.
-- The clock skew across the hierarchy rose from 70.4 ps (1.0) and 71.5 ps (T26) to 83.0 ps at SS on T27, to the top's walker registers; it is inside the 100 ps limit and not yet traced.
+- The clock skew across the hierarchy rose from 70.4 ps (1.0) and 71.5 ps (T26) to 83.0 ps at SS on T27, to the top's walker registers; it is inside the 100 ps limit. The latest sink, u_mcast_walker.gen_entry[1].body[14]_reg at 437.7 ps, stands behind its entry's clock gate with three buffer levels after the gate (95 ps from the gate's output at SS), where the walk gate's branch has two; why the tree builder made that branch deeper than on T26 is not traced.
 
 ## Release 1.0
 
