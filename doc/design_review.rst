@@ -230,7 +230,7 @@ Each run below is recorded in runs/, and each figure is sign-off's own unless th
 Runs that cover R23 to R28
 --------------------------
 
-Release 1.1's release run is still to be made; until then these rows rest on the record runs of partition P14 and top T27 (runs/spares.rst), development builds of the release's flow.
+These rows rest on the record runs of partition P14 and top T27 (runs/spares.rst); the release run of commit d2f33e9 (P15 and T28) repeated both builds byte for byte and passed the same checks (runs/release.rst).
 
 .. list-table::
    :header-rows: 1

@@ -265,3 +265,27 @@ Tried as a new user would
 
 We ran the README's commands as written: on clean clones, ``make model`` (after ``apt-get install rumur``, which the README now names; the four models passed in 91 s), ``bash .ci/run`` with an empty HOME (9 of 9 steps in about 15 minutes) and ``make release`` itself, above; in the working checkout, ``make bump-sources`` on T24's layout, which equals the release run's byte for byte (no change to the committed feed points).
 ``make handoff``, ``make signoff``, ``make record`` and the single-stage targets did not run on their own; ``make release`` runs the first two.
+
+Release run of 1.1: P15 and T28, commit d2f33e9
+-----------------------------------------------
+
+``make release`` on commit d2f33e9 started at 09:56 in an empty build folder of a clean clone, with the locked limits beside the clone, and ran without a stop to 13:38 (3 h 42 min).
+Commit d2f33e9 holds the flow of ae9edd1 and the record of P14 and T27 in runs/signoff.csv.
+The partition's route stage took 45 minutes (14.3 GB).
+The partition, P15, and the top, T28, are equal byte for byte to P14 and T27 in every stage database we compared (synthesis and scan netlists, databases from scan to global route, routed and final databases, final netlist and DEF of the partition; synthesis netlist and the scan, placement, tree, global-route, routed and final databases of the top), and their layout pictures are byte for byte those of runs/images/etm_partition_final_p14.png and etm_top_final_t27.png.
+
+The make's four sign-off runs ended::
+
+   SIGNOFF PASS etm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS etm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS etm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS etm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The ``--release`` runs passed the lock check (2 of 2) and the record check (17 of 17 at the partition, 18 of 18 at the top), and their figures are those of runs/signoff.csv::
+
+   figures: ... power_mw=32.418 period_ns=1.111 setup_slack_ns=0.011719 hold_slack_ns=0.007299 ...
+   figures: ... power_mw=167.49 period_ns=1.111 setup_slack_ns=0.01922 hold_slack_ns=0.009785 ...
+
+Every project check of the make passed: floorplan and chains (17 items at the partition, 21 at the top), withdrawn macro (26 items), scan shift through the partition's and the top's chains, four-state simulation (281 cycles, no unknown control output), link-array assertions (12 runs), flat timing, clock tree, SLVT share (3.4% with the four partitions), channels and the spare check at both levels.
+The hand-off holds every view of both levels, the spare tables etm_partition.spares.csv and etm_top.spares.csv among them, and the macro table with 22 SRAM instances; its MANIFEST's first line reads ``commit d2f33e909c783d80eddc364350dffe97fcff4493`` with no local changes.
+The make's log holds no error and no check reported FAIL; the make's exit status was not captured.

@@ -6,11 +6,9 @@ It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, a
 
 The design is **signed off** as release 1.0, made by the release run of commit `dec626e` (partition run P11, top run T25): SIGNOFF PASS at etm_partition and at etm_top in both modes, plain and with `--release`, with every project check passed and every hand-off view written (runs/release.rst).
 
-Release 1.1, the same design with spare cells for metal-only fixes, is **in progress**.
-The flow places the spare groups in both levels and keeps hold at FF at least 5 ps in hand.
-Its record runs, of partition build P14 (commit `ae9edd1`) and of the top T27 on P14's views (same flow), end SIGNOFF PASS at both levels with the locked limits compared: hold +7.3 ps in the partition and +9.8 ps in the top at FF, and +7.9 ps in flat timing; every project check passes on them.
-The release run of 1.1 is still to be made (section "Release 1.1").
-The table below gives release 1.0's figures.
+Release 1.1, the same design with spare cells for metal-only fixes, is **signed off**, made by the release run of commit `d2f33e9` (partition P15, top T28, equal byte for byte to the record builds P14 and T27): SIGNOFF PASS at both levels, plain and with `--release` inside the one `make release`, with the record compared, every project check passed and every hand-off view written, the spare tables included (section "Release 1.1", runs/release.rst).
+Hold at FF is +7.3 ps in the partition and +9.8 ps in the top, and +7.9 ps in flat timing.
+The table below gives release 1.0's figures; section "Release 1.1" gives 1.1's.
 
 ![Top level after routing, release run T25](runs/images/etm_top_final.png)
 
@@ -58,7 +56,6 @@ Closed:
 - Withdrawn-macro check (fakeregfile_128x64) on every netlist and database, the four-state simulation and the link-array assertions, all in CI.
 
 Open:
-- Release 1.1 (section "Release 1.1"): the release run. Until then the release is 1.0; 1.1's figures come from the record runs of P14 and T27.
 - The release bars ran by hand after the make rather than inside it (above). A `make release` of commit `e272f7e` or later runs them in the one command; it has not been run.
 - In 1.0 the margins are thin: hold +4.4 ps at FF in the top (into head bank 2), +0.9 ps in the partition, and flat hold +4.4 ps. The top's IR drop keeps 0.07 points of its 2.0% share, and 0.06 in T26 and T27.
 - After detailed routing the four partition clock pins spread by 10.9 ps at SS (1.4 ps at global route). It is traced in part to the trunk's routed wires (runs/release.rst, T24) and not changed: the hierarchy's skew of 70.4 ps keeps 29.6 ps of the 100 ps limit.
@@ -88,11 +85,11 @@ What changed in the flow:
 | etm_top, south strip | 4, one under each partition, no flops | 60 | | 55.2 um (at most 60) |
 | etm_top, tod_clk | 1 flop pair with its TIELO, by the time-of-day counter | 3 (2 flops) | 0.9% of the top's 39,000 in all | |
 
-Targets against the 1.1 builds so far: the record runs of P14 (commit `ae9edd1`) and T27 (the top on P14's views, the same flow), full sign-off runs with the locked limits compared, and the project's checks on those two builds (runs/spares.rst). They are development builds; the release run is to come.
+Targets against release 1.1. The figures are the record runs of P14 (commit `ae9edd1`) and T27 (the top on P14's views, the same flow) and the project's checks on them (runs/spares.rst); the release run of commit `d2f33e9` rebuilt both levels from an empty folder with databases, DEF and netlists equal byte for byte to P14's and T27's, and its sign-off runs gave the same figures (runs/release.rst).
 
 | Target | Specification | 1.0 (P11, T25) | 1.1 so far | From |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels, plain and with `--release` | met | SIGNOFF PASS at both levels (28 and 29 passed, lock compared) in the record runs; no `--release` run yet | P14 and T27 record runs |
+| Sign-off | SIGNOFF PASS at both levels, plain and with `--release` | met | met: SIGNOFF PASS at both levels, plain and with `--release` (29 and 30 passed, lock and record compared), inside the one `make release` | release run of `d2f33e9` |
 | Setup at SS | no negative slack | +17.0 ps, +11.3 ps | partition +11.7 ps (scan_in[1] into its chain's first flop); top +19.2 ps (the walker's entry_first into its walk gate) | P14 and T27 record runs |
 | Hold at FF, both modes | at least +5 ps for a metal-only fix | +0.9 ps, +4.4 ps | partition +7.3 ps (scan_in[0] into its chain's first flop); top +9.8 ps (scan_in[16] into the first flop of chain 16) | P14 and T27 record runs |
 | Flat timing | no negative slack, hold at least +5 ps | func setup +13.2 ps, hold +4.4 ps; shift hold +5.3 ps | func setup +17.2 ps at SS, hold +7.9 ps at SS and +8.7 ps at FF; shift hold +8.7 ps at FF | P14 and T27, scripts/flat_timing.sh |
@@ -107,8 +104,9 @@ Targets against the 1.1 builds so far: the record runs of P14 (commit `ae9edd1`)
 | Channels | at most 12 um, no cells | 9.9 um, no cells | 9.9 um, no cells | T27, scripts/check_channels.py |
 | Spare cells | every planned spare in place, every logic cell near a group | none | partition and top pass scripts/check_spares.py | P14 and T27 |
 
-Still to do for 1.1:
-- The release run: one uninterrupted `make release` of one commit in a clean clone with an empty build folder, with both `--release` runs inside it, whose `--release` runs compare their figures with the record above. It took 4 h 15 min on one machine for 1.0 (partition detailed routing 54 minutes), while on another the partition's detailed routing alone took 2 h 7 min, so it should start early in a session. P14's detailed routing took 56 minutes and T27's 90 minutes on eight threads.
+The release run of 1.1, `make release` on commit `d2f33e9` in a clean clone with an empty build folder, ran from 09:56 to 13:38 (3 h 42 min) on one machine, the partition's route stage 45 minutes; 1.0's took 4 h 15 min on one machine, and on another the partition's detailed routing alone took 2 h 7 min.
+
+Open in 1.1:
 - The clock skew across the hierarchy rose from 70.4 ps (1.0) and 71.5 ps (T26) to 83.0 ps at SS on T27, to the top's walker registers; it is inside the 100 ps limit. The latest sink, u_mcast_walker.gen_entry[1].body[14]_reg at 437.7 ps, stands behind its entry's clock gate with three buffer levels after the gate (95 ps from the gate's output at SS), where the walk gate's branch has two; why the tree builder made that branch deeper than on T26 is not traced.
 
 ## Release 1.0
