@@ -377,9 +377,78 @@ There g07's flop drives its successor through a hold buffer, so the script only 
    FAIL chains: chain 3: _02770_ reaches 0 scan inputs or ends after 1242 flops
    spares: FAIL (0 of 6 checks passed)
 
+After a metal-only fix the check takes the fix's list of used spares with ``--used FILE``.
+The list is a CSV with the header instance,pin,net and one row for each connected pin of each used spare, as the fix's edit step writes it to eco/used_spares.csv in its build folder.
+A seventh check, used, then holds the listed spares to the list, and the other checks treat them as no longer spare:
+
+* Every listed instance exists, is a planned spare and is dont-touch.
+* Each of its signal pins is on the listed net, and a pin that the list does not give is open. No pin of a used spare may stay on a tie net.
+* Every spare that is not listed passes the tie and flop checks above unchanged.
+* Every tie net is dont-touch, those of the groups that the fix used included. The fix clears dont-touch on them to rewire and must set it again.
+
+Cells, sites and distances are checked for all spares alike, because a metal-only fix moves no cell.
+A list that is missing, unreadable, without that header, with an empty field or with a pin given twice stops the check with ``FAIL the check can't run``.
+Without ``--used`` the check is the one of release 1.1.
+On the partition's final database the committed script of 1.1 and this one print the same lines and both end with ``spares: PASS (6 of 6 checks passed)``.
+
+.. code-block:: sh
+
+   openroad -python -no_splash -exit scripts/check_spares.py build/etm_top_mcast_floor/final.odb --level etm_top --stage routed \
+     --used build/etm_top_mcast_floor/eco/used_spares.csv
+
+tests/cases/spares/use_spares.py rewires three spares of a database the way a fix does and writes its list.
+g03's first NOR2 takes the two nearest logic nets and drives a new net eco_nor, g03's first NAND2 takes eco_nor and a third logic net and drives eco_nand, and g04's first inverter takes eco_nand and drives eco_inv.
+The spares and their tie nets lose dont-touch for the edit and get it back afterwards.
+The script writes this good copy as fixed.odb with fixed.used.csv, and one copy with a single fault for each of these cases:
+
+* wrong_net.odb has the NAND2's B on another logic net than the listed one.
+* input_tied.odb leaves the NOR2's B on the tie.
+* unlisted_untied.odb moves A of g03's second NOR2, which is not listed, from the tie to a logic net.
+* tie_touchable.odb leaves spare_g04_low without dont-touch.
+* missing.odb has g04's inverter removed, while the list still gives it.
+
+Two more lists go with the good copy.
+not_spare.used.csv adds a logic cell, and malformed.used.csv has no net in its last row.
+On the partition's final database the script takes 30 s, and the check takes about 3 s on each copy.
+
+.. code-block:: text
+
+   $ openroad -python -no_splash -exit tests/cases/spares/use_spares.py build/etm_partition/final.odb build/checks/spares_used/partition
+   fixed: spare_g03_NOR2x1_0/A on _18069_
+   ...
+   $ openroad -python -no_splash -exit scripts/check_spares.py build/checks/spares_used/partition/fixed.odb \
+       --level etm_partition --stage routed --used build/checks/spares_used/partition/fixed.used.csv
+   ...
+   PASS ties: gates and ties dont-touch, inputs on their group's TIELO, outputs open, 3 used spares excepted
+   ...
+   PASS used: 3 used spares dont-touch, with exactly their 8 listed pins on their nets
+   spares: PASS (7 of 7 checks passed)
+
+With the same list, each faulty copy fails on its fault alone.
+The missing inverter also fails the spares check.
+
+.. code-block:: text
+
+   wrong_net.odb        FAIL used: spare_g03_NAND2x1_0/B is on _18018_, not _18060_
+   input_tied.odb       FAIL used: spare_g03_NOR2x1_0/B is still on the tie net spare_g03_low
+   unlisted_untied.odb  FAIL ties: spare_g03_NOR2x1_1/A is on _18069_, not its group's TIELO
+   tie_touchable.odb    FAIL ties: spare_g04_low is not dont-touch
+   missing.odb          FAIL spares: spare_g04_INVx1_0 is missing
+                        FAIL used: spare_g04_INVx1_0 is missing
+   not_spare.used.csv   FAIL used: _41016_ is no planned spare
+   malformed.used.csv   FAIL the check can't run: build/checks/spares_used/partition/malformed.used.csv line 9:
+                        ['spare_g04_INVx1_0', 'Y'] is not an instance, a pin and a net
+
+The good copy also fails without ``--used``, in eight ties lines, and the unfixed final database fails with fixed.used.csv, in eight used lines, since its listed pins are still tied or open.
+
 scripts/spare_table.py writes the spare-cell table of the hand-off from a level's final database as CSV, one row for each spare with its group, cell, lower-left corner in um, orientation and, for flops, the clock port and the leaf net, and exits 1 when the database holds no spare.
+With ``--used FILE`` it adds a column used, which gives each listed spare's connected pins as the database has them (A=eco_nor;B=_18060_;Y=eco_nand) and is empty for every other spare.
+A listed instance that is no spare in the table makes it exit 1.
+Without ``--used`` the table has no such column, and on the partition's final database it is byte for byte the table of 1.1's script.
 
 .. code-block:: sh
 
    openroad -python -no_splash -exit scripts/spare_table.py build/etm_partition/final.odb build/handoff/etm_partition/etm_partition.spares.csv \
      --level etm_partition
+   openroad -python -no_splash -exit scripts/spare_table.py build/checks/spares_used/partition/fixed.odb \
+     build/checks/spares_used/partition/fixed.spares.csv --level etm_partition --used build/checks/spares_used/partition/fixed.used.csv

@@ -1,4 +1,5 @@
 import argparse
+import csv
 import fnmatch
 import json
 import math
@@ -25,6 +26,7 @@ DISTANCE_BOXES = PLACE_BOXES + ("strip",)
 
 FILL_TYPES = {"CORE_SPACER", "CORE_WELLTAP", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST"}
 INVERTERS = ("INV", "CKINV")
+USED_COLUMNS = ["instance", "pin", "net"]
 
 
 # SETTINGS
@@ -68,6 +70,29 @@ def read_plan(level):
         if entry["box"] not in DISTANCE_BOXES:
             raise CannotRun(f"unknown distance box {entry['box']}")
     return plan
+
+
+# USED SPARES
+# A fix's list of the spares it rewired, one row for every connected pin.
+def read_used(path):
+    try:
+        with open(path, newline="") as table:
+            rows = list(csv.reader(table))
+    except (OSError, UnicodeDecodeError, csv.Error) as error:
+        raise CannotRun(f"cannot read the used list {path}: {error}")
+    if not rows or rows[0] != USED_COLUMNS:
+        raise CannotRun(f"{path}: the header is not {','.join(USED_COLUMNS)}")
+    used = {}
+    for line, row in enumerate(rows[1:], 2):
+        if len(row) != len(USED_COLUMNS) or not all(field and field == field.strip() for field in row):
+            raise CannotRun(f"{path} line {line}: {row} is not an instance, a pin and a net")
+        name, pin, net = row
+        if pin in used.setdefault(name, {}):
+            raise CannotRun(f"{path} line {line}: {name}/{pin} is listed twice")
+        used[name][pin] = net
+    if not used:
+        raise CannotRun(f"{path} lists no spare")
+    return used
 
 
 # GROUPS
@@ -280,7 +305,7 @@ def check_cells(report, block, plan, groups, anchors):
     return found
 
 
-def check_ties(report, block, plan, groups, found):
+def check_ties(report, block, plan, groups, found, used):
     for group in groups:
         low = block.findNet(f"spare_{group['name']}_low")
         tie = found.get(f"spare_{group['name']}_{plan['tie_low']}_0")
@@ -292,7 +317,7 @@ def check_ties(report, block, plan, groups, found):
             report.fault("ties", f"{tie.getName()} does not drive spare_{group['name']}_low")
         for name, base in group["members"]:
             inst = found.get(name)
-            if inst is None:
+            if inst is None or name in used:
                 continue
             if base == plan["flop"]:
                 inputs = [inst.findITerm("D")]
@@ -310,13 +335,13 @@ def check_ties(report, block, plan, groups, found):
                     report.fault("ties", f"{name}/{iterm.getMTerm().getName()} is on {where}, not its group's TIELO")
 
 
-def check_flops(report, block, plan, groups, found, chains, settings, stage):
+def check_flops(report, block, plan, groups, found, chains, settings, stage, used):
     gate = setting(settings, "CTS_CLOCK_GATE")
     on_chain = {inst.getName(): (bit, clock) for bit, (clock, flops) in chains.items() for inst in flops}
     for group in groups:
         for name, base in group["members"]:
             inst = found.get(name)
-            if base != plan["flop"] or inst is None:
+            if base != plan["flop"] or inst is None or name in used:
                 continue
             port, passed, fault = trace_back(inst.findITerm("SE"))
             inverted = sum(1 for cell in passed if cell.getMaster().getName().startswith(INVERTERS))
@@ -360,6 +385,39 @@ def check_flops(report, block, plan, groups, found, chains, settings, stage):
                 report.fault("flops", f"{name} is on chain {on_chain[name][0]} of {on_chain[name][1]}, not {group['clock']}")
 
 
+def signal_pins(inst):
+    return [iterm for iterm in inst.getITerms() if iterm.getMTerm().getSigType() not in ("POWER", "GROUND")]
+
+
+def check_used(report, block, groups, used):
+    planned = {name for group in groups for name, _ in group["members"]}
+    ties = {f"spare_{group['name']}_low" for group in groups}
+    for name, listed in used.items():
+        inst = block.findInst(name)
+        if inst is None:
+            report.fault("used", f"{name} is missing")
+            continue
+        if name not in planned:
+            report.fault("used", f"{name} is no planned spare")
+            continue
+        if not inst.isDoNotTouch():
+            report.fault("used", f"{name} is not dont-touch")
+        pins = signal_pins(inst)
+        for pin in sorted(set(listed) - {iterm.getMTerm().getName() for iterm in pins}):
+            report.fault("used", f"{name} has no pin {pin}")
+        for iterm in pins:
+            pin = iterm.getMTerm().getName()
+            where = iterm.getNet().getName() if iterm.getNet() is not None else None
+            if where in ties:
+                report.fault("used", f"{name}/{pin} is still on the tie net {where}")
+            elif pin not in listed:
+                if where is not None:
+                    report.fault("used", f"{name}/{pin} is on {where}, which the list does not give")
+            elif where != listed[pin]:
+                report.fault("used", f"{name}/{pin} is on {where or 'no net'}, not {listed[pin]}")
+        print(f"used {name}: " + ", ".join(f"{pin} {net}" for pin, net in listed.items()))
+
+
 def check_distances(report, block, plan, groups, found, partitions, settings):
     centres = {}
     for group in groups:
@@ -392,10 +450,14 @@ def main():
     parser.add_argument("database")
     parser.add_argument("--level", choices=LEVELS, required=True)
     parser.add_argument("--stage", choices=("placed", "routed"), required=True)
+    parser.add_argument("--used", metavar="FILE", help="CSV of the spares that a fix rewired (instance,pin,net)")
     arguments = parser.parse_args()
 
     report = Report()
+    used = {}
     try:
+        if arguments.used is not None:
+            used = read_used(arguments.used)
         if not os.path.exists(arguments.database):
             raise CannotRun(f"{arguments.database} does not exist")
         db = odb.dbDatabase.create()
@@ -425,8 +487,10 @@ def main():
         print(f"{arguments.level}, {arguments.stage}: {len(groups)} groups, {len(members) - flop_count} gates and ties,"
               f" {flop_count} flops planned")
         found = check_cells(report, block, plan, groups, anchors)
-        check_ties(report, block, plan, groups, found)
-        check_flops(report, block, plan, groups, found, chains, settings, arguments.stage)
+        check_ties(report, block, plan, groups, found, used)
+        check_flops(report, block, plan, groups, found, chains, settings, arguments.stage, used)
+        if used:
+            check_used(report, block, groups, used)
         with_spares = 0
         for bit, (clock, flops) in chains.items():
             spares = sum(1 for inst in flops if inst.getName().startswith("spare_"))
@@ -444,14 +508,19 @@ def main():
     present = len(found)
     report.close("spares", f"{present} of {len(members)} planned spares present, of their cell and FIRM")
     report.close("sites", f"every spare within {plan['site_tolerance_um']} um of its anchor")
-    report.close("ties", "gates and ties dont-touch, inputs on their group's TIELO, outputs open")
+    report.close("ties", "gates and ties dont-touch, inputs on their group's TIELO, outputs open"
+                 + (f", {len(used)} used spares excepted" if used else ""))
     report.close("flops", f"{flop_count} flops on scan_en, on their clocks without a gate, scan only, chained"
                  + (", dont-touch" if arguments.stage == "routed" else ""))
     report.close("chains", f"{len(chains)} chains traced")
     reach = ", ".join(f"{entry['box']} {entry['max_um']} um" for entry in plan["distances"])
     report.close("distances", f"every logic cell within reach of a group ({reach})")
+    if used:
+        pins = sum(len(listed) for listed in used.values())
+        report.close("used", f"{len(used)} used spares dont-touch, with exactly their {pins} listed pins on their nets")
     failed = sum(1 for faults in report.faults.values() if faults)
-    print(f"spares: {'FAIL' if failed else 'PASS'} ({6 - failed} of 6 checks passed)")
+    total = 7 if used else 6
+    print(f"spares: {'FAIL' if failed else 'PASS'} ({total - failed} of {total} checks passed)")
     return 1 if failed else 0
 
 

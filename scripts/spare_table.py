@@ -6,6 +6,10 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import CannotRun  # noqa: E402
+from check_spares import read_used, signal_pins  # noqa: E402
+
 NAME = re.compile(r"^spare_(.+)_([^_]+)_(\d+)$")
 
 
@@ -30,7 +34,16 @@ def main():
     parser.add_argument("database")
     parser.add_argument("table", help="CSV to write")
     parser.add_argument("--level", choices=("etm_partition", "etm_top"), required=True)
+    parser.add_argument("--used", metavar="FILE", help="CSV of the spares that a fix rewired, marked in a column used")
     arguments = parser.parse_args()
+
+    used = {}
+    if arguments.used is not None:
+        try:
+            used = read_used(arguments.used)
+        except CannotRun as error:
+            print(f"spare table: {error}")
+            return 2
 
     if not os.path.exists(arguments.database):
         print(f"spare table: {arguments.database} does not exist")
@@ -55,8 +68,16 @@ def main():
                      "x_um": f"{box.xMin() / scale:.3f}", "y_um": f"{box.yMin() / scale:.3f}",
                      "orientation": inst.getOrient(), "clock": clock_port(clock) if clock is not None else "",
                      "leaf_net": leaf.getName() if leaf is not None else ""})
+        if arguments.used is not None:
+            connected = [f"{iterm.getMTerm().getName()}={iterm.getNet().getName()}"
+                         for iterm in signal_pins(inst) if iterm.getNet() is not None]
+            rows[-1]["used"] = (";".join(connected) or "yes") if inst.getName() in used else ""
     if not rows:
         print(f"spare table: no spare_* instance in {arguments.level}")
+        return 1
+    strays = sorted(set(used) - {row["instance"] for row in rows})
+    if strays:
+        print(f"spare table: {', '.join(strays)} listed as used but no spare of {arguments.level}")
         return 1
 
     rows.sort(key=lambda row: (row["group"], row["instance"]))
@@ -66,7 +87,8 @@ def main():
         writer.writerows(rows)
     groups = {row["group"] for row in rows}
     flops = sum(1 for row in rows if row["clock"])
-    print(f"spare table: {len(rows)} spares in {len(groups)} groups, {flops} flops, written to {arguments.table}")
+    marked = f", {len(used)} marked used" if used else ""
+    print(f"spare table: {len(rows)} spares in {len(groups)} groups, {flops} flops{marked}, written to {arguments.table}")
     return 0
 
 
