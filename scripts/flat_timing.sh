@@ -4,7 +4,7 @@ cd "$(dirname "$0")/.."
 
 usage() {
   echo "usage: $0 [--clock-tree] --top TOP.odb|TOP.v --partition PART.odb|PART.v"
-  echo "       [--top-spef FILE --partition-spef FILE | --estimate] [--modes 'func shift'] [--work DIR]"
+  echo "       [--top-spef FILE --partition-spef FILE | --estimate] [--modes 'func shift'] [--hold-ps PS] [--work DIR]"
   exit 2
 }
 
@@ -16,6 +16,7 @@ estimate=0
 clock_tree=0
 modes="func shift"
 work=""
+hold_ps=0
 while [[ $# -gt 0 ]]; do
   case $1 in
     --top) top=$2; shift 2 ;;
@@ -26,6 +27,7 @@ while [[ $# -gt 0 ]]; do
     --clock-tree) clock_tree=1; shift ;;
     --modes) modes=$2; shift 2 ;;
     --work) work=$2; shift 2 ;;
+    --hold-ps) hold_ps=$2; shift 2 ;;
     *) usage ;;
   esac
 done
@@ -106,7 +108,7 @@ partition_spef=${prepared[1]}
 # CHECKS
 # Flat timing runs once for each mode and corner. The clock tree check runs
 # once for each corner, on the partition alone and on the flat top.
-export FLAT_ESTIMATE=$placement_parasitics FLAT_WORK=$work
+export FLAT_ESTIMATE=$placement_parasitics FLAT_WORK=$work FLAT_HOLD_PS=$hold_ps
 export FLAT_TOP_NETLIST=$top_netlist FLAT_TOP_SPEF=$top_spef
 export FLAT_PARTITION_NETLIST=$partition_netlist FLAT_PARTITION_SPEF=$partition_spef
 cannot_run=0

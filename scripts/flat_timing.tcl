@@ -180,6 +180,7 @@ if {!$estimate} {
   set_propagated_clock [all_clocks]
 }
 
+set hold_reserve [expr {[info exists ::env(FLAT_HOLD_PS)] ? $::env(FLAT_HOLD_PS) : 0.0}]
 set failed 0
 if {$estimate} {
   puts "ESTIMATE: placement parasitics and ideal clocks, not extracted SPEF"
@@ -195,10 +196,16 @@ foreach corner $corners {
       incr failed
       continue
     }
-    if {$slack < 0} {
+    # The hold reserve for metal-only fixes is asked of the fast corner only.
+    set least 0.0
+    if {$check eq "hold" && $corner eq "FF"} {
+      set least $hold_reserve
+    }
+    if {$slack < $least} {
       incr failed
     }
-    puts [format "%s %s %s %s: worst slack %.1f ps" [expr {$slack < 0 ? "FAIL" : "PASS"}] $mode $corner $check $slack]
+    puts [format "%s %s %s %s: worst slack %.1f ps%s" [expr {$slack < $least ? "FAIL" : "PASS"}] $mode $corner $check $slack \
+      [expr {$least > 0 ? [format " (at least %+.1f)" $least] : ""}]]
     report_checks -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack -format full_clock_expanded > $work/$mode.$corner.$check.rpt
   }
 }
