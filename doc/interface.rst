@@ -189,7 +189,11 @@ An issue adds c to the copies in flight, and each multicast admission event of t
 An entry also needs room in the multicast staging FIFO of every partition that it sends to.
 An entry that cannot issue holds every later multicast descriptor behind it, and the replication queue fills until mfc_xoff rises.
 Unicast descriptors are not held by it.
-With multicast_threshold below 3, an entry that sends three copies to one port never issues.
+In release 1.1, with multicast_threshold below 3, an entry that sends three copies to one port never issues.
+Release 1.2 puts a floor of 3 on the register, so that no value written to it can hold an entry for good.
+The register keeps bits 8:0 of a write, and a write whose bits 8:0 are below 3 stores 3 (0, 1 and 2, but also 512, 513 and 514).
+Every other write stores its bits 8:0, a read returns the stored value, and the reset value stays 22.
+The no-drop rule of section "Admission" still needs multicast_threshold at most multicast_share, so in release 1.2 a multicast_share below 3 gives drops where release 1.1 gave a stop.
 
 Configuration access
 --------------------
@@ -310,7 +314,7 @@ Top registers
      - 8:0
      - 22
      - RW
-     - most multicast copies of the port in flight or held in its multicast occupancy, at least 3
+     - most multicast copies of the port in flight or held in its multicast occupancy, at least 3 (in release 1.2 a write below 3 stores 3)
 
 Rate 37 gives 37 / 256 x 312.5 MHz = 45.2 M descriptors per second, the rate of a 100GbE port at 256-byte packets.
 
