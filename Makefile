@@ -68,8 +68,10 @@ handoff: layouts
 	@$(MAKE) --no-print-directory top-handoff
 	@$(MAKE) --no-print-directory $(HANDOFF)/macros.rst $(HANDOFF)/MANIFEST
 
-$(HANDOFF)/macros.rst: $(part_final).odb $(top_final).odb scripts/macro_table.py
-	openroad -python -no_splash -exit scripts/macro_table.py $(top_final).odb $(part_final).odb $@
+handoff_top := $(top_final)
+
+$(HANDOFF)/macros.rst: $(part_final).odb $(handoff_top).odb scripts/macro_table.py
+	openroad -python -no_splash -exit scripts/macro_table.py $(handoff_top).odb $(part_final).odb $@
 
 # The level builds are brought up to date first, and their stamps hold the
 # checksums of their inputs, so the views are those of the checkout's commit.
@@ -122,28 +124,118 @@ bump-sources: $(top_final).odb
 # figures. The top's levels check reads the partition's run in
 # build/signoff/etm_partition.
 .PHONY: signoff release record
-record: layouts
+SIGNED := $(PART) $(TOP) etm_top_mcast_floor
+
+record: layouts fix
 	@mkdir -p build/signoff
-	for level in $(PART) $(TOP); do \
+	for level in $(SIGNED); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$level-record \
 	    > build/signoff/$$level-record.log 2>&1; tail -n 1 build/signoff/$$level-record.log; \
 	done
 
-signoff release: layouts
+# Release 1.2 signs off 1.1's partition and top and the fixed top, runs the
+# project's checks on 1.1 and on the fix, and writes the fix's hand-off.
+signoff release: layouts fix
 	ODB=$(top_final).odb OUT=build/$(TOP)/bump_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	cmp build/$(TOP)/bump_sources.toml $(bump_sources) || { echo "$(bump_sources) does not match the top's layout: make bump-sources"; exit 1; }
 	@mkdir -p build/signoff
 	status=0; \
-	for level in $(PART) $(TOP); do \
+	for level in $(SIGNED); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 & plain=$$!; \
 	  $(if $(filter release,$@),signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$level-release \
 	    > build/signoff/$$level-release.log 2>&1 & release=$$!; wait $$release || status=1;) \
 	  wait $$plain || status=1; \
 	  tail -n 1 build/signoff/$$level.log $(if $(filter release,$@),build/signoff/$$level-release.log); \
 	done; \
-	$(foreach check,$(PROJECT_CHECKS),echo "=== $(check)"; $(check_$(check)) || { echo "=== $(check): FAIL"; status=1; };) \
-	$(MAKE) --no-print-directory handoff || status=1; \
+	$(foreach check,$(PROJECT_CHECKS) $(FIX_CHECKS),echo "=== $(check)"; $(check_$(check)) || { echo "=== $(check): FAIL"; status=1; };) \
+	$(MAKE) --no-print-directory fix-handoff || status=1; \
 	exit $$status
+
+# METAL-ONLY FIX (RELEASE 1.2)
+# The fix's RTL, bench and model are a patch on a copy of 1.1's sources, so
+# that nothing which feeds 1.1's build changes. The copy is laid anew on
+# every call and its files keep their content, which the stamps compare.
+FIX := etm_top_mcast_floor
+FIX_DIR := build/$(FIX)
+fix_patch := eco/mcast_floor/floor.patch
+fix_files = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("eco/mcast_floor/design.json"))["files"] if not f.startswith("models/")))')
+
+.PHONY: fix-src fix-synth
+fix-src:
+	@rm -rf $(FIX_DIR)/src.new && mkdir -p $(FIX_DIR)/src.new
+	@cp -r rtl tb $(FIX_DIR)/src.new/
+	patch -p1 -s -d $(FIX_DIR)/src.new < $(fix_patch)
+	@mkdir -p $(FIX_DIR)/src && rsync -rc --delete $(FIX_DIR)/src.new/ $(FIX_DIR)/src/ && rm -rf $(FIX_DIR)/src.new
+
+fix-synth: fix-src
+	@$(MAKE) --no-print-directory LEVEL=$(TOP) BUILD_DIR=$(FIX_DIR) SYNTH_FILES="$(fix_files)" stage-synth
+
+# The fix starts from 1.1's layouts as make rebuilds them, which must match
+# the checksums that 1.1's build left (eco/mcast_floor/start.sha256).
+fix_make := $(MAKE) --no-print-directory LEVEL=$(TOP) BUILD_DIR=$(FIX_DIR)
+fix_final := $(FIX_DIR)/final
+
+.PHONY: fix-start fix fix-reach fix-handoff
+fix-start: layouts
+	sha256sum --check --strict eco/mcast_floor/start.sha256
+
+fix: fix-start fix-synth
+	@$(fix_make) $(fix_final).odb $(fix_final).gds $(fix_final).png
+
+# REACH
+# Setup at SS and hold at FF on every load of every net that the fix
+# rewires, on 1.1's top and on the fix, each with sign-off's parasitics.
+reach_start := build/signoff/$(TOP)-parasitics/parasitics
+reach_fix := build/signoff/$(FIX)-parasitics/parasitics
+
+# The hand-off's own rule makes the same files inside a level's make.
+ifndef LEVEL
+$(reach_start)/SS.spef: $(top_final).odb
+	signoff run signoff/$(TOP).toml --only parasitics -j $(THREADS) --out build/signoff/$(TOP)-parasitics
+
+$(reach_fix)/SS.spef: $(fix_final).odb $(fix_final).gds
+	signoff run signoff/$(FIX).toml --only parasitics -j $(THREADS) --out build/signoff/$(FIX)-parasitics
+
+endif
+
+reach_tables := $(foreach side,start fix,$(foreach mode,func shift,$(FIX_DIR)/reports/reach_$(side)_$(mode).txt))
+
+$(FIX_DIR)/reports/reach_start_%.txt: $(reach_start)/SS.spef $(fix_final).odb eco/mcast_floor/reach.tcl
+	REACH_DB=$(top_final).odb REACH_SPEF=$(reach_start) REACH_MODE=$* REACH_PINS=$(FIX_DIR)/eco/reach_pins.txt REACH_OUT=$@ \
+	  $(fix_make) reach
+
+$(FIX_DIR)/reports/reach_fix_%.txt: $(reach_fix)/SS.spef eco/mcast_floor/reach.tcl
+	REACH_DB=$(fix_final).odb REACH_SPEF=$(reach_fix) REACH_MODE=$* REACH_PINS=$(FIX_DIR)/eco/reach_pins.txt REACH_OUT=$@ \
+	  $(fix_make) reach
+
+fix-reach: fix $(reach_tables)
+	python3 eco/mcast_floor/reach_table.py $(FIX_DIR) --hold-ps 5
+
+# CHECKS OF THE FIX
+# The project's checks on the fixed top, with 1.1's partition. The spare
+# check takes the fix's list of used spares, and flat timing asks the
+# reserve of +5 ps of hold at FF.
+fix_flat := --top $(fix_final).odb --partition $(part_final).odb --top-spef $(fix_final).spef --partition-spef $(part_final).spef
+FIX_CHECKS := fix_reach fix_spares fix_flat_timing fix_clock_tree fix_scan_shift fix_four_state fix_withdrawn_macro \
+  fix_floorplan fix_channels fix_slvt_share
+check_fix_reach := $(MAKE) --no-print-directory fix-reach
+check_fix_spares := openroad -python -no_splash -exit scripts/check_spares.py $(fix_final).odb --level $(TOP) --stage routed \
+  --used $(FIX_DIR)/eco/used_spares.csv
+check_fix_flat_timing := scripts/flat_timing.sh $(fix_flat) --hold-ps 5 --work build/checks/fix_flat_timing
+check_fix_clock_tree := scripts/flat_timing.sh --clock-tree $(fix_flat) --work build/checks/fix_clock_tree
+check_fix_scan_shift := python3 scripts/scan_shift_sim.py $(fix_final).odb --partition $(part_final).odb
+check_fix_four_state := scripts/four_state_sim.sh --rtl $(FIX_DIR)/src/rtl --work build/checks/fix_four_state
+check_fix_withdrawn_macro := python3 scripts/check_withdrawn_macro.py build/$(PART) $(FIX_DIR)
+check_fix_floorplan := openroad -python -no_splash -exit scripts/check_floorplan.py $(fix_final).odb --stage routed
+check_fix_channels := python3 scripts/check_channels.py $(fix_final).odb
+check_fix_slvt_share := python3 scripts/check_slvt_share.py $(part_final).odb $(fix_final).odb --partition $(part_final).odb
+
+# HAND-OFF OF THE FIX
+# The partition's views are 1.1's, the top's come from the fixed database.
+fix-handoff: fix
+	@$(MAKE) --no-print-directory part-handoff
+	@$(fix_make) stage-handoff
+	@$(MAKE) --no-print-directory handoff_top=$(fix_final) $(HANDOFF)/macros.rst $(HANDOFF)/MANIFEST
 
 ifdef LEVEL
 include flow/settings/$(LEVEL).mk
@@ -283,11 +375,39 @@ $(B)/7_route.odb: $(B)/stamps/route
 	$(call TIMED,route) $(OPENROAD) -log $(B)/logs/route.log flow/route.tcl
 
 # FILL AND OUTPUTS
+ifneq ($(B),$(FIX_DIR))
 $(B)/stamps/final: $(B)/7_route.odb FORCE
 	$(call stamp,FINAL CTS,flow/final.tcl flow/eco.tcl $(call hooks,final) $(late) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
 
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/stamps/final
 	$(call TIMED,final) $(OPENROAD) -log $(B)/logs/final.log flow/final.tcl
+else
+# METAL-ONLY FIX
+# The fix starts from 1.1's final top and its spare table. The edit picks
+# the spares and rewires them, the route step routes the changed nets alone
+# and splices them in, and the last step writes the outputs as the final
+# stage does.
+fix_start := build/$(TOP)/final.odb
+fix_scripts := eco/mcast_floor/edit.py eco/mcast_floor/route.py eco/mcast_floor/finish.tcl
+
+$(B)/spares_start.csv: $(fix_start) scripts/spare_table.py
+	@mkdir -p $(@D)
+	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(TOP)
+
+$(B)/stamps/final: $(fix_start) $(B)/spares_start.csv FORCE
+	$(call stamp,ROUTE GRT,$(fix_scripts) $(late) $(fix_start) $(B)/spares_start.csv $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
+
+$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/stamps/final
+	FIX_START=$(fix_start) FIX_SPARES=$(B)/spares_start.csv $(call TIMED,fix_edit) \
+	  openroad -python -no_splash -exit -log $(B)/logs/fix_edit.log eco/mcast_floor/edit.py
+	$(call TIMED,fix_route) openroad -python -no_splash -exit -log $(B)/logs/fix_route.log eco/mcast_floor/route.py
+	$(call TIMED,fix_finish) $(OPENROAD) -log $(B)/logs/fix_finish.log eco/mcast_floor/finish.tcl
+
+.PHONY: reach
+reach:
+	@mkdir -p $(B)/reports
+	$(OPENROAD) -log $(B)/logs/$(basename $(notdir $(REACH_OUT))).log eco/mcast_floor/reach.tcl
+endif
 
 # LAYOUT
 $(B)/stamps/gds: $(B)/final.def $(LEVEL_LAYOUTS) FORCE
@@ -326,7 +446,9 @@ $(B)/$(LEVEL).lef $(abstract_libs) &: $(B)/stamps/abstract
 # its corners, and the hand-off carries those, from a run of that one check
 # in a folder of its own.
 H := $(HANDOFF)/$(LEVEL)
-signoff_parasitics := build/signoff/$(LEVEL)-parasitics
+# The fix's top is judged by a configuration of its own.
+SIGNOFF_NAME := $(if $(filter $(FIX_DIR),$(B)),$(FIX),$(LEVEL))
+signoff_parasitics := build/signoff/$(SIGNOFF_NAME)-parasitics
 signoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(signoff_parasitics)/parasitics/$(corner).spef)
 
 stage-handoff: $(addprefix $(H)/$(LEVEL),.gds .def .v .sim.v .scan_chains .spares.csv .lef) \
@@ -338,7 +460,7 @@ $(H):
 	mkdir -p $@
 
 $(signoff_spefs) &: $(B)/final.odb
-	signoff run signoff/$(LEVEL).toml --only parasitics -j $(THREADS) --out $(signoff_parasitics)
+	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics -j $(THREADS) --out $(signoff_parasitics)
 
 $(H)/$(LEVEL).gds $(H)/$(LEVEL).def: $(H)/$(LEVEL).%: $(B)/final.% | $(H)
 	cp $< $@
@@ -352,10 +474,13 @@ $(H)/$(LEVEL)_%.spef: $(signoff_parasitics)/parasitics/%.spef | $(H)
 $(H)/$(LEVEL).v $(H)/$(LEVEL).sim.v $(H)/$(LEVEL).scan_chains &: $(B)/final.odb flow/handoff.tcl flow/scan_chains.tcl $(LEVEL_CHAINS) | $(H)
 	$(OPENROAD) -log $(B)/logs/handoff.log flow/handoff.tcl
 
-$(H)/$(LEVEL).spares.csv: $(B)/final.odb scripts/spare_table.py | $(H)
-	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(LEVEL)
+# The fix's table marks the spares that it uses.
+fix_used := $(if $(filter $(FIX_DIR),$(B)),$(B)/eco/used_spares.csv)
+
+$(H)/$(LEVEL).spares.csv: $(B)/final.odb scripts/spare_table.py scripts/check_spares.py $(fix_used) | $(H)
+	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(LEVEL) $(if $(fix_used),--used $(fix_used))
 
 $(H)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(B)/final.odb $(signoff_spefs) flow/handoff_sdc.tcl $(sdc_includes) $(LEVEL_LIBS) | $(H)
-	HANDOFF_MODE=$* $(OPENROAD) -log $(B)/logs/handoff_$*.log flow/handoff_sdc.tcl
+	HANDOFF_MODE=$* SIGNOFF_RUN=build/signoff/$(SIGNOFF_NAME) $(OPENROAD) -log $(B)/logs/handoff_$*.log flow/handoff_sdc.tcl
 
 endif

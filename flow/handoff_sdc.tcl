@@ -8,7 +8,7 @@ flow_read_libs
 # Sign-off's own, read again after the SDC for its output loads.
 proc handoff_parasitics {} {
   foreach corner $::env(KIT_CORNERS) {
-    read_spef -corner $corner build/signoff/$::level/parasitics/$corner.spef
+    read_spef -corner $corner $::env(SIGNOFF_RUN)/parasitics/$corner.spef
   }
 }
 handoff_parasitics
