@@ -180,7 +180,7 @@ fix-start: layouts
 	sha256sum --check --strict eco/mcast_floor/start.sha256
 
 fix: fix-start fix-synth
-	@$(fix_make) $(fix_final).odb $(fix_final).gds $(fix_final).png
+	@$(fix_make) $(fix_final).odb $(fix_final).gds $(fix_final).png $(FIX_DIR)/fix.png
 
 # REACH
 # Setup at SS and hold at FF on every load of every net that the fix
@@ -388,7 +388,7 @@ else
 # and splices them in, and the last step writes the outputs as the final
 # stage does.
 fix_start := build/$(TOP)/final.odb
-fix_scripts := eco/mcast_floor/edit.py eco/mcast_floor/route.py eco/mcast_floor/finish.tcl
+fix_scripts := eco/mcast_floor/session.py eco/mcast_floor/edit.py eco/mcast_floor/route.py eco/mcast_floor/finish.tcl
 
 $(B)/spares_start.csv: $(fix_start) scripts/spare_table.py
 	@mkdir -p $(@D)
@@ -402,6 +402,9 @@ $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/stamps/final
 	  openroad -python -no_splash -exit -log $(B)/logs/fix_edit.log eco/mcast_floor/edit.py
 	$(call TIMED,fix_route) openroad -python -no_splash -exit -log $(B)/logs/fix_route.log eco/mcast_floor/route.py
 	$(call TIMED,fix_finish) $(OPENROAD) -log $(B)/logs/fix_finish.log eco/mcast_floor/finish.tcl
+
+$(B)/fix.png: $(B)/final.odb eco/mcast_floor/image.tcl
+	$(OPENROAD) -log $(B)/logs/image_fix.log eco/mcast_floor/image.tcl
 
 .PHONY: reach
 reach:

@@ -91,8 +91,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The number of nets whose pin list the fix changes (eco/mcast_floor/nets.txt).
+# Every net whose pin list the fix changes, and no other: 11 new nets,
+# 15 existing nets that gain or lose pins and 4 tie nets (the fix stage's
+# changed.txt).
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 30
+max = 30

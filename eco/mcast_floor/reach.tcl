@@ -17,18 +17,39 @@ reach_parasitics
 
 # SLACK AT EACH PIN
 # Setup at the slow corner and hold at the fast one, on the worst path that
-# ends at or passes through the pin. A pin on no timed path reads "none".
+# ends at or passes through the pin. A pin on no timed path reads "none",
+# and one that drives no load "unloaded".
+# A pin whose cell drives nothing, or only buffers that drive nothing, is
+# on no path by construction.
+proc reach_dead {pin} {
+  foreach output [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $output] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {![string match {BUF*} [get_property [get_lib_cells -of_objects $cell] name]] || ![reach_dead [get_full_name $load]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 proc reach_slack {pin corner delay} {
   set to [expr {[string match */D $pin] || [string match */SI $pin] ? "-to" : "-through"}]
   utl::teeStringBegin
   report_checks $to [get_pins $pin] -scenes $corner -path_delay $delay -format end
   set text [utl::teeStringEnd]
+  set worst ""
   foreach line [split $text \n] {
-    if {[regexp {^\S+\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s*\(?(VIOLATED|MET)?\)?} [string trim $line] -> required arrival slack]} {
-      return [format %.1f [expr {$slack * 1000.0}]]
+    if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
     }
   }
-  return none
+  if {$worst ne ""} {
+    return [format %.1f $worst]
+  }
+  return [expr {[reach_dead $pin] ? "unloaded" : "none"}]
 }
 
 lassign $::env(KIT_CORNERS) slow fast

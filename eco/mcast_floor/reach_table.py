@@ -17,7 +17,7 @@ def read(path):
         fields = line.split()
         if len(fields) != 3:
             raise SystemExit(f"FAIL the check can't run: {path}: unparsed line '{line}'")
-        table[fields[0]] = tuple(None if value == "none" else float(value) for value in fields[1:])
+        table[fields[0]] = tuple(value if value in ("none", "unloaded") else float(value) for value in fields[1:])
     if not table:
         raise SystemExit(f"FAIL the check can't run: {path} lists no pin")
     return table
@@ -33,6 +33,7 @@ def main():
               for side in SIDES for mode in MODES}
     pins = sorted(tables["start", "func"])
     faults = []
+    notes = []
     rows = []
     for mode in MODES:
         for pin in pins:
@@ -41,7 +42,13 @@ def main():
             if start is None or fix is None:
                 faults.append(f"{pin} is missing from the {mode} tables")
                 continue
-            if fix[0] is None or fix[1] is None:
+            # A pin that 1.1 does not time in this mode either (the D pins in
+            # shift mode), or whose cell the fix leaves without a load, has
+            # no slack to keep.
+            if fix == start and isinstance(fix[0], str) or fix == ("unloaded", "unloaded"):
+                notes.append(f"{pin} ({mode}): {'not timed in this mode on 1.1 either' if fix == start else 'it drives no load after the fix'}")
+                continue
+            if isinstance(fix[0], str) or isinstance(fix[1], str):
                 faults.append(f"{pin} ({mode}) is on no timed path on the fix")
                 continue
             if fix[0] < 0:
@@ -51,7 +58,7 @@ def main():
             rows.append((mode, pin, start, fix))
 
     def text(value):
-        return "none" if value is None else f"{value:+.1f}"
+        return value if isinstance(value, str) else f"{value:+.1f}"
 
     print(f"{'mode':6} {'pin':64} {'setup SS 1.1':>12} {'setup SS fix':>12} {'hold FF 1.1':>11} {'hold FF fix':>11}")
     for mode, pin, start, fix in rows:
@@ -63,6 +70,9 @@ def main():
             hold = min(chosen, key=lambda row: row[3][1])
             print(f"{mode}: {len(chosen)} pins, worst setup {setup[3][0]:+.1f} ps at SS ({setup[1]}), "
                   f"worst hold {hold[3][1]:+.1f} ps at FF ({hold[1]})")
+    print(f"{len(notes)} pins without slack to keep:")
+    for note in notes:
+        print(f"  {note}")
     for fault in faults:
         print(f"FAIL reach: {fault}")
     print(f"reach: {'FAIL' if faults else 'PASS'} ({len(pins)} pins, both modes, hold at least {arguments.hold_ps:+.1f} ps at FF)")
