@@ -192,6 +192,22 @@ The net is then missing in all four instances, and the unannotated count goes fr
    ...
    flat timing: FAIL (estimate)
 
+``--hold-ps`` asks a least hold slack at FF, the reserve that a metal-only fix keeps, and make asks +5 ps of it on release 1.2's fixed top.
+Asked +20 ps on 1.1's top (T27's rebuild), whose hold at FF is +8.7 ps, the check fails::
+
+   $ scripts/flat_timing.sh --top build/etm_top/final.odb --partition build/etm_partition/final.odb \
+       --top-spef build/etm_top/final.spef --partition-spef build/etm_partition/final.spef --modes func --hold-ps 20
+   FAIL func FF hold: worst slack 8.7 ps (at least +20.0)
+   flat timing: FAIL
+
+Reach of the metal-only fix
+---------------------------
+
+eco/mcast_floor/reach.tcl reads setup at SS and hold at FF, with sign-off's parasitics, on every load of every net whose pin list release 1.2's fix changes, on 1.1's top and on the fixed top, in both modes (``make fix-reach``).
+eco/mcast_floor/reach_table.py fails when a pin misses setup or keeps less than ``--hold-ps`` of hold at FF on the fix, when a pin timed on 1.1 is on no timed path on the fix, and when a table is missing or holds an unparsed line.
+A pin that 1.1 does not time in that mode either, or that drives nothing after the fix, is listed and not judged.
+Its first version read no slack from the report and failed on every pin (``FAIL reach: ... is on no timed path on the fix``).
+
 SLVT share
 ----------
 

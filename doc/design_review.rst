@@ -199,6 +199,47 @@ The change was reviewed against the requirements, the specification and the figu
      - QN drives scan only, and each group has a TIEHI.
      - none needed
 
+Metal-only fix for release 1.2
+------------------------------
+
+Release 1.2 floors multicast_threshold at 3 with spare gates on 1.1's routed top ("Crombec-ETM specification", section "Reach of a metal-only fix").
+The plan of the fix was read against the requirements, the specification and the figures of 1.1's release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - Edits made before global_route -start_incremental raise no callback, so the rewired nets are never marked. In the right order, detailed_route on a routed database routes every net again (T18's trial restarted all of them) and moves clock trunks, and a full reroute of 1.0's top moved the partition clock pins by 10.9 ps against 9.8 ps of top hold at FF. The frozen check's clock_tree item compares cells, places and sinks, so a rerouted trunk would pass it.
+     - serious
+     - Every edit comes after -start_incremental. The changed nets are routed in a scratch session where every other net stands as fixed special wiring, and their wires are copied into the edited database. The goal on nets_rerouted, at the number of changed nets, is the gate.
+     - the frozen figures and goals of the fix's sign-off, and its hold at FF
+   * - R30
+     - Bit 0 of the reset value is 0 in six register kinds, so synthesis shares one request_data[0] AND logic_rst_n net over 51 D pins. Moving the 16 multicast pins off it leaves 35 pins on a lighter, rerouted net that arrives earlier at FF.
+     - serious
+     - Setup at SS and hold at FF, both modes, are read on every load of every net whose pin list changes, on 1.1 and on the routed fix, and each load keeps +5 ps of hold at FF.
+     - the reach check (eco/mcast_floor/reach_table.py), the fix's sign-off hold at FF and flat timing
+   * - R31
+     - The spare check asks every spare_GROUP_low net to be dont-touch, the fix clears it on each group that it uses, and a list of used spares excuses cells only.
+     - minor
+     - The used tie nets are set dont-touch again after the edit, and the spare check takes the fix's list of used spares.
+     - scripts/check_spares.py with --used on the fixed top
+   * - R32
+     - The credit model holds multicast_threshold constant and runs at thresholds 2 and 1, the values that the floor removes. A run at 3 with three copies to one port has an unknown state count.
+     - minor
+     - A run at the floor is added if it ends within five minutes, and otherwise the documents say that the floor rests on the bench and equivalence.
+     - make model, or the model notes
+   * - R33
+     - The register keeps bits 8:0, so writes of 512, 513 and 514 stop multicast in 1.1 and take the floor in 1.2. A bench that writes only 0 to 4 misses a compare that drops bit 8.
+     - minor
+     - The floor is stated on bits 8:0, and the bench's floor case writes 512.
+     - the bench's floor case and its mutants
+
 Runs that cover R8 to R12
 -------------------------
 
@@ -257,3 +298,32 @@ These rows rest on the record runs of partition P14 and top T27 (runs/spares.rst
    * - R28
      - none needed
      - The spare check holds each spare flop's QN to scan only.
+
+Runs that cover R29 to R33
+--------------------------
+
+These rows rest on the first build of the fix, F1, on a rebuild of 1.1 equal to P14 and T27 (runs/mcast_floor.rst).
+Release 1.2 is not signed off, so two rows are still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - ID
+     - Run
+     - Result
+   * - R29
+     - F1: sign-off's frozen check and goals
+     - Met for the hold of the other nets: 0 cells added, removed, moved or resized, 30 nets rerouted against the goal of 30, clock tree, base layers and pins unchanged, and route.py found every other net's wires equal to 1.1's. Open for the routing itself: 9 corner-spacing markers between changed and held nets, which the router does not see against held wiring.
+   * - R30
+     - F1: make fix-reach, sign-off hold, flat timing with --hold-ps 5
+     - Met. On the 81 loads of the changed nets hold at FF is at least +31.7 ps on the fix (+25.7 ps on 1.1) and setup at least +133.1 ps; sign-off hold +9.7 ps; flat hold +8.7 ps at FF in both modes.
+   * - R31
+     - F1: scripts/check_spares.py --used
+     - Met. 7 of 7 checks pass with the fix's 11 used spares, and the four used tie nets are dont-touch again.
+   * - R32
+     - make model
+     - Met. The run at the floor (threshold and share 3, three copies to one port) passes in about 50 s with 77,241 states; the model holds the threshold constant, so the floor logic itself rests on the bench and equivalence.
+   * - R33
+     - the bench's threshold_floor case, F1's equivalence check
+     - Met. The case writes 0, 1, 2, 3, 4, 512 and 258, and seven mutants of the floor logic made by hand (among them a compare that drops bit 8) fail it; the random mutant draw did not land in the floor. Equivalence of F1 with the patched RTL's synthesis passes.

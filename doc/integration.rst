@@ -286,13 +286,95 @@ A spare gate inserted with up to 50 um of wire costs about 50 ps at SS, so a fix
 Hold at FF keeps at least 5 ps in both levels and modes, because a fix can add no buffer.
 A fix that needs more cells than the groups within reach hold, or that touches a path with less setup slack, needs new base layers.
 
+Multicast threshold floor
+-------------------------
+
+From release 1.2 the top holds multicast_threshold (address 0x0040 + port) at 3 or more in hardware.
+The register keeps bits 8:0 of a write, and a write whose bits 8:0 are below 3 stores 3.
+Writes of 0, 1 and 2, and also of 512, 513 and 514, therefore store 3, and every other value is stored as its bits 8:0 were written.
+A read returns the stored value, so software that writes 0 reads back 3.
+The reset value stays 22.
+
+In 1.0 and 1.1 a threshold below 3 stops multicast.
+An entry that sends three copies to one port never issues, and every later multicast descriptor of the pipe waits behind it until software writes the threshold again.
+
+The floor does not lift the rule that multicast_threshold is at most the port's multicast_share, on which the no-drop guarantee rests ("Crombec-ETM interface", section "Admission").
+With a multicast_share below 3 the stored threshold is above the share, so the port's multicast copies can be dropped at admission and counted in its drops register, where 1.1 stopped multicast.
+Software that keeps the threshold between 3 and the share sees no change.
+
+The fix is made in metal and vias on 1.1's top, and the partition stays as in 1.1.
+It uses 11 spares of the north band's groups g03 to g06 (five NOR2 and NAND2 gates for the floor, two OR2 and an AND2 into bits 1 and 0, and two BUFx2 that drive the far row of each bit), and the spare table of the 1.2 hand-off (etm_top.spares.csv) marks them with their nets.
+Its first build leaves 9 corner-spacing markers, so release 1.2 is not signed off and has no hand-off yet (runs/mcast_floor.rst).
+
 Results
 -------
 
-The release run of commit dec626e wrote the hand-off with ``make release`` (runs/release.rst), and build/handoff/MANIFEST names that commit with no local changes.
-Its views equal those written from P10 and T24 byte for byte, except the GDS and SPEF files, whose headers carry the date.
-On the release run's layouts, the SDC that the hand-off writes for each mode of each level, read back with the hand-off's SPEFs in a session with all three corners, gave the same worst slack as the committed SDC to 0.01 ps (the top's func mode: setup +11.23 ps at SS, hold +4.36 ps at FF; the partition's: +16.54 ps and +0.82 ps).
-The scan chain files of both levels give the same length and polarity as the scan shift simulation of the release run on all 21 chains of the top and the 4 of the partition; the comparison reported a mismatch when we shortened one chain's length in a copy of the file.
+Each release hands over the views that its own release run wrote, and build/handoff/MANIFEST names the commit of that run.
+
+Release 1.1
+~~~~~~~~~~~
+
+``make release`` on commit d2f33e9 built both levels from an empty folder, partition P15 and top T28, and wrote the hand-off (runs/release.rst).
+Its MANIFEST names commit d2f33e9 with no local changes.
+P15 and T28 equal the record runs P14 and T27 byte for byte in every stage database that was compared, and their sign-off runs passed the record check (17 items at the partition, 18 at the top), so their figures are those of the record.
+The hand-off holds every view of both levels, the spare tables etm_partition.spares.csv and etm_top.spares.csv among them, and the macro table with 22 SRAM instances.
+Hold at FF keeps the +5 ps reserve for metal-only fixes at both levels and across the hierarchy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - etm_partition
+     - etm_top
+     - Run
+   * - sign-off, plain and ``--release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 30 passed
+     - P15 and T28
+   * - setup at SS
+     - +11.7 ps
+     - +19.2 ps
+     - P15 and T28 sign-off, as the P14 and T27 record
+   * - hold at FF, both modes
+     - +7.3 ps
+     - +9.8 ps
+     - P15 and T28 sign-off, as the P14 and T27 record
+   * - static IR drop, VDD and VSS
+     - 0.602% and 0.665%
+     - 1.938% and 1.930%
+     - P14 and T27 record
+   * - power (estimate)
+     - 32.4 mW
+     - 167.5 mW
+     - P15 and T28 sign-off, as the P14 and T27 record
+   * - port registers from the mean, at SS
+     - 26.9 ps
+     - 21.8 ps
+     - P14 and T27 record
+   * - flat timing across the hierarchy
+     -
+     - setup +17.2 ps at SS, hold +8.7 ps at FF in both modes
+     - P14 and T27, scripts/flat_timing.sh
+   * - clock insertion and skew
+     - 255.2 ps and 46.6 ps at SS
+     - 437.7 ps and 83.0 ps across the hierarchy at SS, 279.0 ps and 51.1 ps at FF
+     - P14 and T27, scripts/flat_timing.sh --clock-tree
+
+The macro table, the clock table and the power figures earlier in this note come from 1.0's release run (P11 and T25).
+The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation are recorded for 1.0's hand-off only.
+
+Release 1.0
+~~~~~~~~~~~
+
+``make release`` on commit dec626e, partition P11 and top T25, wrote 1.0's hand-off, and its MANIFEST names that commit with no local changes.
+P11 and T25 equal P10 and T24 byte for byte, and their views equal those written from P10 and T24 except the GDS and SPEF files, whose headers carry the date.
+Both levels ended SIGNOFF PASS in both modes, with setup +17.0 ps and +11.3 ps at SS and hold +0.9 ps and +4.4 ps at FF, the ``--release`` runs started by hand after the make in its build folder.
+The hand-off's SDC of each mode, read back on the run's layouts with the hand-off's SPEFs, gave the committed SDC's worst slack to 0.01 ps (setup +11.23 ps at SS and hold +4.36 ps at FF in the top's func mode).
+The scan chain files gave the same length and polarity as the scan shift simulation on all 21 chains of the top and the 4 of the partition.
+Commit e272f7e builds 1.0 again with the corrected release recipe.
+
+Clock tree arcs of the top's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 write_timing_model got the top's clock tree arcs wrong wherever a partition's registers set them.
 It chooses the earliest or latest sink with the partition's own insertion counted, and then writes the arrival at the partition's clock pin without it.
@@ -315,17 +397,15 @@ On the views of P8 and T20:
      - 86.1 ps
      - 237.4 ps
 
-At SS and FF every arc that the top's own registers set came out the same as the model's, within 0.01 ps; TT was not tried.
-
-On the release run's views, the arcs written over the model's are 286.1 ps (minimum at SS) and 243.5 ps (maximum at FF), and every Liberty view of both levels equals byte for byte the one written from P10 and T24.
-
-The measured figures in this note come from the release run of commit dec626e, partition P11 and top T25, and its sign-off runs (runs/release.rst). Every other figure is a target or a plan.
+At SS and FF every arc that the top's own registers set came out the same as the model's, within 0.01 ps. TT was not tried.
+On the views of 1.0's release run (T25) the arcs written over the model's are 286.1 ps (minimum at SS) and 243.5 ps (maximum at FF).
 
 Open items
 ----------
 
-- Hold margins are thin: +4.4 ps at FF in the top (into head bank 2), +0.9 ps inside the partition, and +4.4 ps in flat timing across the hierarchy.
-- The top's static drop of 1.934% leaves 0.07 points of its 2.0% share, and the block's 3% per rail leaves none to the chip.
-- The four partition clock pins arrive within 10.9 ps of each other at SS after routing, against 1.4 ps at global route, most of it in the trunk's routed wires to the east half. The skew across the hierarchy is 70.4 ps at SS against the 100 ps limit.
-- The top's DRC covers 174 of its 867 windows.
+- The skew across the hierarchy is 83.0 ps at SS on T27, against the 100 ps limit and 70.4 ps in 1.0 (T25). The latest sink, a register of walker entry 1, has three buffer levels after its entry's clock gate, and why the tree builder made that branch deeper is not traced.
+- The top's static drop of 1.938% on VDD leaves 0.06 points of its 2.0% share (T27 record).
+- After routing, the four partition clock pins arrived within 10.9 ps of each other at SS on 1.0's T24, against 1.4 ps at global route, most of it in the trunk's routed wires to the east half. The flow was not changed for it, and no figure for 1.1 is recorded.
+- The top's DRC covers the windows that sign-off draws, 174 of its 867 in 1.0's release run (T25).
 - Timing and power of the SRAMs rest on typical-only views, so every figure that includes them is an estimate.
+- Release 1.2 is not signed off: the fix's first build leaves 9 corner-spacing markers on M2 and M3 between its rerouted nets and held ones (runs/mcast_floor.rst).

@@ -159,7 +159,8 @@ An entry that fails this check waits, and every later multicast descriptor waits
 This is head-of-line blocking for multicast, and we accept it to keep the walker in order and small.
 While the walker waits, the replication queue fills and mfc_xoff rises.
 Unicast traffic is not held, since it has its own staging FIFOs, share and occupancy, provided that the fabric stops sending multicast descriptors while mfc_xoff is high.
-A multicast_threshold below 3 stops for good an entry that sends three copies to one port, so software keeps it at 3 or more.
+In release 1.1 a multicast_threshold below 3 stops for good an entry that sends three copies to one port, so software keeps it at 3 or more.
+Release 1.2 stores 3 for every write whose bits 8:0 are below 3, as section "Multicast replication" of Crombec-ETM interface gives, so that the walker never stops on a written value.
 
 The issue decision compares registered values only.
 Each entry's copies to each port are counted as the entry enters the entry buffer, and each port's space (room for one, two or three more copies) is a register.
@@ -225,7 +226,7 @@ The slot returns to the free map one cycle earlier, at the pop, so the occupanci
 Two loops keep both kinds inside their shares, so that no descriptor is dropped in normal operation.
 
 - The credit generator sends a port's credits only while the credits outstanding (sent, and not yet matched by an admission event) and the port's unicast occupancy stay below fill_threshold. A credited unicast descriptor therefore finds room while fill_threshold is at most unicast_share.
-- The walker issues copies for a port only while its copies in flight and its multicast occupancy stay within multicast_threshold. No copy is dropped while multicast_threshold is at most multicast_share.
+- The walker issues copies for a port only while its copies in flight and its multicast occupancy stay within multicast_threshold. No copy is dropped while multicast_threshold is at most multicast_share. With the floor of release 1.2 a multicast_share below 3 can therefore drop copies.
 
 The defaults meet both rules (fill_threshold and unicast_share 40, multicast_threshold and multicast_share 22).
 Their sum over the four ports of a partition is 4 x (40 + 22) = 248 slots, so at least eight slots hold no descriptor and every admission finds a ready slot.
@@ -633,7 +634,8 @@ Reach of a metal-only fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fix can add no buffer and swap no cell, so hold must be met with a reserve from the start.
-Sign-off holds at least +5 ps at FF in both levels and both modes, flat timing across the hierarchy included.
+We keep a hold reserve of at least +5 ps at FF for metal-only fixes in both levels and both modes, as a target of the project's own and not a bar of the sign-off command.
+It is read from the hold figure at FF of each level's sign-off run in both modes and from the project's flat timing check across the hierarchy (hold at FF).
 The flow repairs hold with 15 ps in hand in the partition and 20 ps in the top, and gives any endpoint that repair leaves short of its margin a buffer at its pin.
 
 A spare gate inserted with up to 50 um of wire costs about 50 ps at SS.
@@ -789,6 +791,11 @@ Each fails on a design without its rule.
    * - refill_charge
      - config
      - every port backlogged with 36 descriptors of one DWRR class in each of six rounds, with quanta of 64 to 255 and lengths of 256 to 1,023 bytes, so that most charges land in a refill cycle. Every partition is predicted, so a wrong sum of deficit, quantum and length shows as a grant at the wrong edge.
+
+In release 1.2 the testbench, patched with the fix, runs the step threshold_floor in place of threshold_stop, in the run multicast.
+It writes 0, 1, 2, 3, 4, 512 and 258 to one port's multicast_threshold and reads back 3, 3, 3, 3, 4, 3 and 258.
+It then writes 2 to the threshold in mid-traffic and sends entries with three copies to that port, which must issue and be delivered.
+The step fails on release 1.1's RTL.
 
 Coverage and mutants leave three items that no stimulus at the pins reaches.
 

@@ -1,0 +1,148 @@
+Metal-only fix for release 1.2: multicast threshold floor
+=========================================================
+
+Release 1.2 floors multicast_threshold at 3 with spare gates on 1.1's routed top, in metal and vias alone ("Crombec-ETM interface", section "Multicast replication").
+The fix stage (eco/mcast_floor/) starts from 1.1's final top as make rebuilds it, with the checksums in eco/mcast_floor/start.sha256.
+Those checksums come from the rebuild of commit fc2f162, whose partition and top pictures equal runs/images/etm_partition_final_p14.png and etm_top_final_t27.png byte for byte and whose sign-off of the partition gave P14's figures (setup +11.7 ps, hold +7.3 ps).
+The first build of the fix, F1, ran the stage scripts of commit 81d8456.
+
+Logic and spares
+----------------
+
+The floor is request_data[8:2] == 0, taken once from the inverters after the request_data registers, and ORed into bits 1 and 0 of the 32 D pins, with bit 0 through an AND with the logic_rst_n leaf so that it stays 0 in reset.
+Each gate takes the free spare of its kind nearest its target, the detect gates the middle of request_data[8:2]'s registers and the bit gates the middle of the 32 registers.
+The 16 registers of a bit stand in two rows about 130 um apart, and one OR2x2 drove them at 345 ps of slew against Liberty's 320 ps in a trial on 1.1's global-route database, so each bit gate drives the nearer half and a spare BUFx2 by the far half drives that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Distance to target (um)
+     - Output
+   * - NOR request_data[3:2]
+     - spare_g05_NOR2x1_0
+     - 20.5
+     - floor_nor23
+   * - NOR request_data[5:4]
+     - spare_g05_NOR2x1_1
+     - 22.2
+     - floor_nor45
+   * - NOR request_data[7:6]
+     - spare_g04_NOR2x1_0
+     - 39.9
+     - floor_nor67
+   * - NAND of the first two
+     - spare_g05_NAND2x1_0
+     - 20.6
+     - floor_low_n
+   * - NAND with request_data[8] inverted
+     - spare_g05_NAND2x1_1
+     - 21.6
+     - floor_high_n
+   * - NOR, the floor
+     - spare_g04_NOR2x1_1
+     - 40.0
+     - floor_detect
+   * - OR into bit 1
+     - spare_g04_OR2x2_0
+     - 25.6
+     - floor_d1
+   * - AND with logic_rst_n
+     - spare_g04_AND2x2_0
+     - 23.8
+     - floor_run
+   * - OR into bit 0
+     - spare_g05_OR2x2_0
+     - 41.7
+     - floor_d0
+   * - buffer for bit 0, ports 0 to 7
+     - spare_g03_BUFx2_1
+     - 8.5
+     - floor_d0_far
+   * - buffer for bit 1, ports 8 to 15
+     - spare_g06_BUFx2_1
+     - 19.1
+     - floor_d1_far
+
+The fix changes 30 nets: the 11 new ones, 15 that gain or lose pins (request_data[7:2] at the net of each tree nearest its gate, request_data[8]'s QN net, the logic_rst_n leaf, and the six nets of the two old D trees), and the tie nets of groups g03 to g06.
+
+Reach before the edit
+---------------------
+
+eco/mcast_floor/reach.tcl reads setup at SS and hold at FF on all 81 loads of those 15 nets, on 1.1 and on the fix, each with sign-off's parasitics, and eco/mcast_floor/reach_table.py asks +5 ps of hold at FF on the fix::
+
+   func: 80 pins, worst setup +133.1 ps at SS (place8731/A), worst hold +31.7 ps at FF (hold12448/A)
+     wire9850/A (func): it drives no load after the fix
+   reach: PASS (81 pins, both modes, hold at least +5.0 ps at FF)
+
+On 1.1 the same pins read +136.8 ps of setup and +25.7 ps of hold at worst.
+The 32 D pins go from +304.1 to +149.9 ps of setup and from +109.3 to +122.1 ps of hold.
+Shift mode times none of these pins on either side, because each is behind a D input.
+The buffer pair on the old bit 1 tree for ports 8 to 15 (wire9850, place7945) drives nothing after the fix, since all its loads moved.
+The first version of the check failed on every pin, because its parse of the report read no slack, which is how the check was seen to fail.
+
+Routing the changed nets
+------------------------
+
+The changed nets are routed in a scratch session read from the edited DEF, where the other 40,731 nets stand as fixed special wiring, and their wires are copied into the edited database, which route.py compares wire by wire against 1.1 for every other net.
+The router went 132, 6, 3 and 0 violations and laid 1,491 um of wire and 1,253 vias in 83 s.
+Sign-off's frozen check then counts 0 cells added, removed, moved or resized and 30 nets rerouted, and passes ports, base layers, placement, clock tree, pins, pin order and outline.
+
+Sign-off of F1
+--------------
+
+``signoff run signoff/etm_top_mcast_floor.toml --record`` ended SIGNOFF FAIL with 28 checks passed.
+Equivalence with the patched RTL's synthesis, the rtl check, gate simulation, the bench (16 runs), coverage, mutants, frozen, slack, electrical, IR and the goals passed.
+Routing and DRC failed on the same 9 places::
+
+   fail rules/Corner_Spacing/M3: 8 ... _06835_ and _08694_ at 252.855 133.620 um, _06835_ and _21320_ at 279.027 132.090 um ...
+   fail rules/Corner_Spacing/M2: 1 ... scan_en_tree_396_net and spare_g03_low at 195.541 120.591 um
+   fail rule/M3.S.6: 8 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+
+Every marker lies between a changed net and a held one.
+The router keeps the LEF's spacing (0.018 um) against the special wiring but not the corner spacing of M2 and M3 (0.020 um), which it does keep between ordinary nets (1.1's top has none).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (T27 record)
+     - F1
+   * - setup at SS
+     - +19.2 ps
+     - +17.3 ps
+   * - hold at FF
+     - +9.8 ps
+     - +9.7 ps
+   * - IR drop, VDD
+     - 1.938%
+     - 1.938%
+   * - power
+     - 167.5 mW
+     - 167.5 mW
+   * - flat timing, func setup at SS
+     - +17.2 ps
+     - +12.1 ps
+   * - flat timing, hold at FF, both modes
+     - +8.7 ps
+     - +8.7 ps
+   * - clock skew across the hierarchy at SS
+     - 83.0 ps
+     - 83.2 ps
+
+The setup figures moved through coupling, since no held wire changed.
+The walker's worst path lost 1.9 ps, all of it in its launch clock, and the flat path from scan_in[14] lost 5.1 ps in one buffer (place9115) whose output net runs beside the new wires.
+
+The project's checks on F1 passed: the spare check with the fix's list of used spares (7 of 7), flat timing with +5 ps asked at FF, the clock tree, scan shift through all 21 chains, four-state simulation of the patched RTL, the withdrawn macro, the floorplan, the channels and the SLVT share (2.8% of the top, 3.4% with the partitions).
+
+Second attempt and what is open
+-------------------------------
+
+A non-default rule on the changed nets in the scratch session, at twice the spacing on every layer (F2), left 145 violations after eight iterations, and at 0.022 um on M2 and M3 only (F3) it stopped at 58.
+Both were stopped, and the committed stage is F1's.
+The rule also holds the nets away from the neighbouring cells' own pins, which lie at the layer's spacing by the cells' design, so the router cannot clear those markers.
+
+Release 1.2 is therefore not signed off.
+Remedies still to try are a rule that applies only away from pins (or only to the few nets at the markers), routing those nets again with the marker places blocked in the scratch session, and checking each copied wire against the held wiring for corner spacing before the splice.
+F1's sign-off rows were not written to runs/signoff.csv, since that run failed.
