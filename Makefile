@@ -385,10 +385,12 @@ else
 # METAL-ONLY FIX
 # The fix starts from 1.1's final top and its spare table. The edit picks
 # the spares and rewires them, the route step routes the changed nets alone
-# and splices them in, and the last step writes the outputs as the final
-# stage does.
+# and splices them in, in rounds until the router's corner check finds no
+# marker on them, and the last step writes the outputs as the final stage
+# does.
 fix_start := build/$(TOP)/final.odb
-fix_scripts := eco/mcast_floor/session.py eco/mcast_floor/edit.py eco/mcast_floor/route.py eco/mcast_floor/finish.tcl
+fix_scripts := eco/mcast_floor/session.py eco/mcast_floor/edit.py eco/mcast_floor/rounds.sh eco/mcast_floor/route.py \
+  eco/mcast_floor/corners.py eco/mcast_floor/finish.tcl
 
 $(B)/spares_start.csv: $(fix_start) scripts/spare_table.py
 	@mkdir -p $(@D)
@@ -400,7 +402,7 @@ $(B)/stamps/final: $(fix_start) $(B)/spares_start.csv FORCE
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/stamps/final
 	FIX_START=$(fix_start) FIX_SPARES=$(B)/spares_start.csv $(call TIMED,fix_edit) \
 	  openroad -python -no_splash -exit -log $(B)/logs/fix_edit.log eco/mcast_floor/edit.py
-	$(call TIMED,fix_route) openroad -python -no_splash -exit -log $(B)/logs/fix_route.log eco/mcast_floor/route.py
+	$(call TIMED,fix_route) eco/mcast_floor/rounds.sh
 	$(call TIMED,fix_finish) $(OPENROAD) -log $(B)/logs/fix_finish.log eco/mcast_floor/finish.tcl
 
 $(B)/fix.png: $(B)/final.odb eco/mcast_floor/image.tcl

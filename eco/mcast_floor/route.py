@@ -5,24 +5,7 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from session import build, design, fail, tcl, work  # noqa: E402
-
-
-# Every wire and via shape of a net's routing.
-def shapes_of(net):
-    if net.getWire() is None:
-        return
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            yield item.shape
-
-
-def via_of(shape):
-    return shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+from session import build, design, fail, shapes_of, tcl, via_of, work  # noqa: E402
 
 
 def wire_shapes(net):
@@ -82,6 +65,16 @@ for net in block.getNets():
     net.setSpecial()
     held += 1
 print(f"route: {held} nets held as special wiring, {len(changed)} to route", flush=True)
+
+# Blockages from the corner check of earlier rounds (corners.py).
+blockages = os.path.join(work, "blockages.txt")
+count = 0
+if os.path.exists(blockages):
+    for line in open(blockages):
+        layer, *box = line.split()
+        odb.dbObstruction_create(block, design.getDb().getTech().findLayer(layer), *map(int, box))
+        count += 1
+print(f"route: {count} blockages at corners of held wiring", flush=True)
 
 tcl("set_thread_count 8")
 tcl(f"detailed_route -output_drc {build}/reports/eco_route_drc.rpt -droute_end_iter {os.environ['ROUTE_ITERATIONS']} -verbose 1")
