@@ -135,21 +135,24 @@ record: layouts fix
 
 # Release 1.2 signs off 1.1's partition and top and the fixed top, runs the
 # project's checks on 1.1 and on the fix, and writes the fix's hand-off.
-signoff release: layouts fix
+# flow/signoff_runs.sh starts each level's runs as soon as its layout is
+# built: the partition's beside the top's flow, 1.1's top's beside the fix
+# stage and 1.1's checks, the fix's beside its checks and hand-off.
+signoff release:
+	SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/signoff_runs.sh $@
+
+# The project's checks of 1.1 and of the fix. Every step runs, and the
+# target fails if any does.
+.PHONY: checks fix-checks
+checks fix-checks:
+	status=0; \
+	$(foreach check,$(if $(filter fix-checks,$@),$(FIX_CHECKS),$(PROJECT_CHECKS)),echo "=== $(check)"; $(check_$(check)) || { echo "=== $(check): FAIL"; status=1; };) \
+	exit $$status
+
+.PHONY: bump-check
+bump-check:
 	ODB=$(top_final).odb OUT=build/$(TOP)/bump_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	cmp build/$(TOP)/bump_sources.toml $(bump_sources) || { echo "$(bump_sources) does not match the top's layout: make bump-sources"; exit 1; }
-	@mkdir -p build/signoff
-	status=0; \
-	for level in $(SIGNED); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out build/signoff/$$level > build/signoff/$$level.log 2>&1 & plain=$$!; \
-	  $(if $(filter release,$@),signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/$$level-release \
-	    > build/signoff/$$level-release.log 2>&1 & release=$$!; wait $$release || status=1;) \
-	  wait $$plain || status=1; \
-	  tail -n 1 build/signoff/$$level.log $(if $(filter release,$@),build/signoff/$$level-release.log); \
-	done; \
-	$(foreach check,$(PROJECT_CHECKS) $(FIX_CHECKS),echo "=== $(check)"; $(check_$(check)) || { echo "=== $(check): FAIL"; status=1; };) \
-	$(MAKE) --no-print-directory fix-handoff || status=1; \
-	exit $$status
 
 # METAL-ONLY FIX (RELEASE 1.2)
 # The fix's RTL, bench and model are a patch on a copy of 1.1's sources, so
@@ -304,14 +307,18 @@ $(LEVEL_CHAINS): partition-chains
 	@true
 
 .PHONY: partition-views partition-layout partition-chains
+# The partition's make names its own folder and sources, since a make of the
+# fix passes its BUILD_DIR and SYNTH_FILES down to every make below it.
+part_make = $(MAKE) --no-print-directory LEVEL=$(PART) BUILD_DIR=$(PART_DIR) SYNTH_FILES='$(shell python3 flow/design_files.py $(PART))'
+
 partition-views:
-	@$(MAKE) --no-print-directory LEVEL=$(PART) stage-abstract
+	@$(part_make) stage-abstract
 
 partition-layout:
-	@$(MAKE) --no-print-directory LEVEL=$(PART) $(PART_DIR)/final.gds
+	@$(part_make) $(PART_DIR)/final.gds
 
 partition-chains:
-	@$(MAKE) --no-print-directory LEVEL=$(PART) $(LEVEL_CHAINS)
+	@$(part_make) $(LEVEL_CHAINS)
 endif
 
 # SYNTHESIS
@@ -486,6 +493,6 @@ $(H)/$(LEVEL).spares.csv: $(B)/final.odb scripts/spare_table.py scripts/check_sp
 	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(LEVEL) $(if $(fix_used),--used $(fix_used))
 
 $(H)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(B)/final.odb $(signoff_spefs) flow/handoff_sdc.tcl $(sdc_includes) $(LEVEL_LIBS) | $(H)
-	HANDOFF_MODE=$* SIGNOFF_RUN=build/signoff/$(SIGNOFF_NAME) $(OPENROAD) -log $(B)/logs/handoff_$*.log flow/handoff_sdc.tcl
+	HANDOFF_MODE=$* SIGNOFF_RUN=$(signoff_parasitics) $(OPENROAD) -log $(B)/logs/handoff_$*.log flow/handoff_sdc.tcl
 
 endif
