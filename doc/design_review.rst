@@ -302,8 +302,8 @@ These rows rest on the record runs of partition P14 and top T27 (runs/spares.rst
 Runs that cover R29 to R33
 --------------------------
 
-These rows rest on the first build of the fix, F1, on a rebuild of 1.1 equal to P14 and T27 (runs/mcast_floor.rst).
-Release 1.2 is not signed off, so two rows are still open.
+These rows rest on the fix builds F1 and F4 on a rebuild of 1.1 equal to P14 and T27 (runs/mcast_floor.rst).
+F4, routed in corner rounds, is F1 with the corner-spacing markers closed; its record run ended SIGNOFF PASS, and release 1.2's release run has not been made.
 
 .. list-table::
    :header-rows: 1
@@ -313,17 +313,17 @@ Release 1.2 is not signed off, so two rows are still open.
      - Run
      - Result
    * - R29
-     - F1: sign-off's frozen check and goals
-     - Met for the hold of the other nets: 0 cells added, removed, moved or resized, 30 nets rerouted against the goal of 30, clock tree, base layers and pins unchanged, and route.py found every other net's wires equal to 1.1's. Open for the routing itself: 9 corner-spacing markers between changed and held nets, which the router does not see against held wiring.
+     - F1 and F4: sign-off's frozen check, goals, routing and DRC
+     - Met. 0 cells added, removed, moved or resized, 30 nets rerouted against the goal of 30, clock tree, base layers and pins unchanged, and route.py found every other net's wires equal to 1.1's. F1 left 9 corner-spacing markers between changed and held nets, which the router does not see against held wiring; F4 routes in rounds with the router's own check after each, and its sign-off finds 0 routing and DRC violations.
    * - R30
-     - F1: make fix-reach, sign-off hold, flat timing with --hold-ps 5
-     - Met. On the 81 loads of the changed nets hold at FF is at least +31.7 ps on the fix (+25.7 ps on 1.1) and setup at least +133.1 ps; sign-off hold +9.7 ps; flat hold +8.7 ps at FF in both modes.
+     - F1 and F4: make fix-reach, sign-off hold, flat timing with --hold-ps 5
+     - Met. On the 81 loads of the changed nets hold at FF is at least +31.7 ps on the fix (+25.7 ps on 1.1) and setup at least +133.1 ps; sign-off hold +9.7 ps; flat hold +8.7 ps at FF in both modes (the same on F1 and F4).
    * - R31
-     - F1: scripts/check_spares.py --used
+     - F1 and F4: scripts/check_spares.py --used
      - Met. 7 of 7 checks pass with the fix's 11 used spares, and the four used tie nets are dont-touch again.
    * - R32
      - make model
      - Met. The run at the floor (threshold and share 3, three copies to one port) passes in about 50 s with 77,241 states; the model holds the threshold constant, so the floor logic itself rests on the bench and equivalence.
    * - R33
-     - the bench's threshold_floor case, F1's equivalence check
-     - Met. The case writes 0, 1, 2, 3, 4, 512 and 258, and seven mutants of the floor logic made by hand (among them a compare that drops bit 8) fail it; the random mutant draw did not land in the floor. Equivalence of F1 with the patched RTL's synthesis passes.
+     - the bench's threshold_floor case, F1's and F4's equivalence check
+     - Met. The case writes 0, 1, 2, 3, 4, 512 and 258, and seven mutants of the floor logic made by hand (among them a compare that drops bit 8) fail it; the random mutant draw did not land in the floor. Equivalence of F1 and of F4 with the patched RTL's synthesis passes.

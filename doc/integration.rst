@@ -304,7 +304,7 @@ Software that keeps the threshold between 3 and the share sees no change.
 
 The fix is made in metal and vias on 1.1's top, and the partition stays as in 1.1.
 It uses 11 spares of the north band's groups g03 to g06 (five NOR2 and NAND2 gates for the floor, two OR2 and an AND2 into bits 1 and 0, and two BUFx2 that drive the far row of each bit), and the spare table of the 1.2 hand-off (etm_top.spares.csv) marks them with their nets.
-Its first build leaves 9 corner-spacing markers, so release 1.2 is not signed off and has no hand-off yet (runs/mcast_floor.rst).
+Its build F4 is signed off by its record run, and its hand-off is written by ``make fix-handoff``; release 1.2 has no release run yet, so no hand-off of it has been issued (runs/mcast_floor.rst).
 
 Results
 -------
@@ -408,4 +408,4 @@ Open items
 - After routing, the four partition clock pins arrived within 10.9 ps of each other at SS on 1.0's T24, against 1.4 ps at global route, most of it in the trunk's routed wires to the east half. The flow was not changed for it, and no figure for 1.1 is recorded.
 - The top's DRC covers the windows that sign-off draws, 174 of its 867 in 1.0's release run (T25).
 - Timing and power of the SRAMs rest on typical-only views, so every figure that includes them is an estimate.
-- Release 1.2 is not signed off: the fix's first build leaves 9 corner-spacing markers on M2 and M3 between its rerouted nets and held ones (runs/mcast_floor.rst).
+- Release 1.2 has no release run yet. Its fixed top, F4, is signed off by its record run (runs/mcast_floor.rst).

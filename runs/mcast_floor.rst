@@ -136,13 +136,87 @@ The walker's worst path lost 1.9 ps, all of it in its launch clock, and the flat
 
 The project's checks on F1 passed: the spare check with the fix's list of used spares (7 of 7), flat timing with +5 ps asked at FF, the clock tree, scan shift through all 21 chains, four-state simulation of the patched RTL, the withdrawn macro, the floorplan, the channels and the SLVT share (2.8% of the top, 3.4% with the partitions).
 
-Second attempt and what is open
--------------------------------
+Spacing-rule attempts (F2, F3)
+------------------------------
 
 A non-default rule on the changed nets in the scratch session, at twice the spacing on every layer (F2), left 145 violations after eight iterations, and at 0.022 um on M2 and M3 only (F3) it stopped at 58.
-Both were stopped, and the committed stage is F1's.
+Both were stopped.
 The rule also holds the nets away from the neighbouring cells' own pins, which lie at the layer's spacing by the cells' design, so the router cannot clear those markers.
 
-Release 1.2 is therefore not signed off.
-Remedies still to try are a rule that applies only away from pins (or only to the few nets at the markers), routing those nets again with the marker places blocked in the scratch session, and checking each copied wire against the held wiring for corner spacing before the splice.
-F1's sign-off rows were not written to runs/signoff.csv, since that run failed.
+Corner rounds (F4)
+------------------
+
+The router's own check, drt::check_drc, finds the corner-spacing markers once every net is an ordinary routed net again, as in the spliced database.
+On F1's final database, with guides cleared and a 5 um gcell grid, a check over the changed nets' region (2 um around their wires) took 34 s and gave 13 markers: F1's 9, which all name a changed net, and four on one held net (_10221_, a Metal Spacing and three Lef58EolKeepOut markers at 284.004 140.459 um) that sign-off's routing check did not report on 1.1's top or on F1.
+
+So the fix stage now routes in rounds (eco/mcast_floor/rounds.sh).
+After each scratch route and splice, eco/mcast_floor/corners.py runs that check on the spliced database, and every marker that names a changed net becomes a routing blockage on its layer in the next round's scratch session: the marker's box grown by 0.005 um on each side.
+The blockages live only in the scratch session, so nothing of them reaches the database.
+A marker of another kind on a changed net, a report line that it cannot read, or markers left after four rounds stop the stage.
+The step only steers the router, and sign-off judges the result.
+Read on F1, it found the 9 markers of F1's sign-off, at the same places; that is how it was seen to fail.
+
+F4 is the fix stage of commit beaf978 on the same rebuild of 1.1 (start.sha256 passed)::
+
+   corners: round 1: 13 markers in the region, 9 on changed nets
+   corners: round 2: 6 markers in the region, 2 on changed nets
+   corners:   Corner Spacing M3 _06835_ net11465 at 270.342 132.089
+   corners:   Corner Spacing M3 _06835_ net16453 at 273.042 132.089
+   corners: round 3: 4 markers in the region, 0 on changed nets
+   rounds: no corner marker on a changed net after round 3
+
+In round 2, _06835_'s M3 wire had moved one track from two of the blocked places and met the same held nets again; round 3 blocked those as well.
+Each round's router went 132, 6, 3 and 0 violations, and the last one laid 1,491 um of wire and 1,251 vias (detailed routing 3 min 36 s on eight threads); the stage took about 20 minutes with its three rounds.
+The four markers left in the region in round 3 are _10221_'s, on a held net.
+
+Sign-off of F4
+--------------
+
+``signoff run signoff/etm_top_mcast_floor.toml --record`` on F4 ended::
+
+   PASS  frozen       7 of 7 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        10 of 10 items passed
+   SIGNOFF PASS etm_top_mcast_floor: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Routing found 0 violations and 0 opens in 40,776 signal nets, and DRC 0 violations on the deck's 174 windows.
+Frozen and the goals count 0 cells added, removed, moved or resized and 30 nets rerouted.
+The run wrote the fix's 16 rows of runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (T27 record)
+     - F4 (record)
+   * - setup at SS
+     - +19.2 ps
+     - +17.3 ps
+   * - hold at FF
+     - +9.8 ps
+     - +9.7 ps
+   * - IR drop, VDD and VSS
+     - 1.938% and 1.930%
+     - 1.938% and 1.930%
+   * - power
+     - 167.5 mW
+     - 167.5 mW
+   * - wire length
+     - 387,573 um
+     - 388,206 um
+   * - flat timing, func setup at SS
+     - +17.2 ps
+     - +12.1 ps
+   * - flat timing, hold at FF, both modes
+     - +8.7 ps
+     - +8.7 ps
+   * - clock skew across the hierarchy at SS
+     - 83.0 ps
+     - 83.2 ps
+
+Slack, IR and power equal F1's at the precision shown.
+The project's checks passed on F4 (make fix-checks): reach (80 pins in func, worst setup +133.1 ps at SS and hold +31.7 ps at FF, with +5 ps asked), the spare check with the used list (7 of 7), flat timing with +5 ps asked at FF, the clock tree (83.2 ps of skew), scan shift through all 21 chains, four-state simulation of the patched RTL, the withdrawn macro, the floorplan, the channels and the SLVT share.
+
+The fixed top is signed off: F4's record run ended SIGNOFF PASS.
+Release 1.2's release run, ``make release`` from an empty build folder of a clean clone, has not been made.

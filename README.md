@@ -47,22 +47,23 @@ Timing, power and IR figures that include the SRAMs rest on the kit's typical-on
 | Top size (estimate) | 17,000 cells of its own | 27,568 cells at synthesis | T27 record |
 | TX_SKID_DEPTH | 2 to 6, planned 4 | 2 | runs/skid_depth.rst |
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (fixed top signed off, release run not made)
 
 Release 1.2 is a metal-only fix on 1.1's routed top that floors multicast_threshold at 3, so that one wrong write can no longer stop multicast ("Crombec-ETM interface", section "Multicast replication").
 A write whose bits 8:0 are below 3 (0, 1, 2, 512, 513, 514 and so on) stores 3, reads return the stored value, and the reset value stays 22.
 The partition is not touched.
 The RTL, reference-model and bench changes are one patch, eco/mcast_floor/floor.patch, which `make fix-src` applies to a copy of 1.1's sources under build/, so that make still rebuilds 1.1 byte for byte.
 `make fix` rebuilds 1.1, checks its layouts against eco/mcast_floor/start.sha256, and runs the fix stage on 1.1's final top: 11 spare cells of groups g03 to g06 rewired, 30 nets routed again with every other net held, no cell added, moved, resized or removed.
+The changed nets are routed in rounds: after each, the router's own check on the spliced database finds corner-spacing markers between a changed net and a held one, which become blockages of the next round, since the router keeps only the plain spacing against held wiring.
 Its sign-off configuration is signoff/etm_top_mcast_floor.toml, with 1.1's locked limits and a frozen table against 1.1's final top.
 
-The first fix build, F1 (runs/mcast_floor.rst), ran the fix stage of commit 81d8456 on a rebuild of 1.1 from commit fc2f162 equal to T27, and it is not signed off.
-Its sign-off run ended SIGNOFF FAIL with 28 checks passed: frozen (0 cells changed, 30 nets rerouted), equivalence and rtl against the patched RTL, the bench, coverage and mutants, setup +17.3 ps and hold +9.7 ps, and IR 1.938% all pass.
-Routing and DRC fail on 9 corner-spacing markers on M2 and M3 between a changed net and a held one, since the router keeps the plain spacing against held wiring but not the 0.020 um corner spacing.
-Every project check passed on F1, among them the spare check with the fix's list of used spares, flat timing with +5 ps of hold asked at FF (func setup +12.1 ps at SS, hold +8.7 ps at FF in both modes) and the reach check (hold at least +31.7 ps at FF on all loads of the changed nets).
-Two attempts with a spacing rule on the changed nets did not converge in detailed routing, and the fix's release run has not been made.
+The fix build F4 (runs/mcast_floor.rst), made by the fix stage of commit `beaf978` on a rebuild of 1.1 equal to T27, is signed off: its record run ended SIGNOFF PASS with 30 checks passed and wrote the fix's rows of runs/signoff.csv.
+Three rounds closed the first build's 9 corner-spacing markers (9, 2 and 0 markers on changed nets).
+Frozen and the goals count 0 cells changed and 30 nets rerouted; routing and DRC find 0 violations; setup is +17.3 ps and hold +9.7 ps (1.1: +19.2 and +9.8), IR 1.938%, power 167.5 mW.
+Every project check passed on F4, among them the spare check with the fix's list of used spares, flat timing with +5 ps of hold asked at FF (func setup +12.1 ps at SS, hold +8.7 ps at FF in both modes) and the reach check (hold at least +31.7 ps at FF on all loads of the changed nets).
+Release 1.2's release run, `make release` from an empty build folder of a clean clone, has not been made, so 1.1 stays the current release.
 
-![The fix's region on F1, changed nets highlighted](runs/images/etm_top_mcast_floor_fix.png)
+![The fix's region on F4, changed nets highlighted](runs/images/etm_top_mcast_floor_fix.png)
 
 ## Releases
 
@@ -90,7 +91,7 @@ A miss that is not closed stands in signoff/pending with its figure, and that fi
 | `make model` | the Murphi models, outside CI |
 | `make part-place`, `make top-grt` and so on | the flow of a level up to a stage (synth, scan, floorplan, pdn, place, cts, grt, route, final), and part-abstract and top-abstract for a level's LEF and Liberty views |
 | `make handoff` | 1.1's hand-off views of both levels in build/handoff/, with the macro table, the spare tables and a manifest that names the commit |
-| `make signoff` | rebuilds both levels of 1.1 and the fix, runs `signoff run` on the partition, 1.1's top and the fixed top, then the project's checks on 1.1 and on the fix and the fix's hand-off (top views from the fixed database, the partition's from 1.1). On this commit it fails on the fix's routing and DRC |
+| `make signoff` | rebuilds both levels of 1.1 and the fix, runs `signoff run` on the partition, 1.1's top and the fixed top, each as soon as its layout is built (flow/signoff_runs.sh), the project's checks on 1.1 and on the fix (`make checks`, `make fix-checks`) and the fix's hand-off (top views from the fixed database, the partition's from 1.1) |
 | `make release` | `make signoff` with a `signoff run --release` beside each plain run, whose release bars compare the figures with the committed runs/signoff.csv (1.1's release run, without the fix, took 3 h 42 min on one machine). 1.1 is released from its own commit, d2f33e9 |
 | `make record` | a `signoff run --record` for each of the three configurations in a run of its own, which writes runs/signoff.csv after a change that moves the figures |
 | `make bump-sources` | writes the feed points under the top's bumps into signoff/etm_top.sources.toml, and `make signoff` stops if the committed points no longer match |
@@ -118,7 +119,7 @@ Open:
 - Sign-off's DRC of the top runs on the windows that it draws, 174 of the die's 867 in 1.0's release run (T25).
 - Two mutant survivors at the partition change only link rows that no pop uses. scripts/link_array_check.sh asserts this under every bench run (runs/partition_mutants.rst).
 - Both levels are over their cell estimates, the top by 62%, since the per-port credit and space accounting.
-- Release 1.2 is not signed off: its fix F1 leaves 9 corner-spacing markers on M2 and M3, and its release run is not made (runs/mcast_floor.rst).
+- Release 1.2's release run is not made. The fixed top F4 is signed off by its record run (runs/mcast_floor.rst).
 
 ## Layout of the repository
 
