@@ -166,7 +166,8 @@ F4 is the fix stage of commit beaf978 on the same rebuild of 1.1 (start.sha256 p
    rounds: no corner marker on a changed net after round 3
 
 In round 2, _06835_'s M3 wire had moved one track from two of the blocked places and met the same held nets again; round 3 blocked those as well.
-Each round's router went 132, 6, 3 and 0 violations, and the last one laid 1,491 um of wire and 1,251 vias (detailed routing 3 min 36 s on eight threads); the stage took about 20 minutes with its three rounds.
+Each round's router went 132, 6, 3 and 0 violations, and the last one laid 1,491 um of wire and 1,251 vias (detailed routing 3 min 36 s on eight threads).
+A second build of the stage, beside 1.1's sign-off runs, took 1,575 s for the three rounds and gave the same final database byte for byte.
 The four markers left in the region in round 3 are _10221_'s, on a held net.
 
 Sign-off of F4
@@ -219,4 +220,17 @@ Slack, IR and power equal F1's at the precision shown.
 The project's checks passed on F4 (make fix-checks): reach (80 pins in func, worst setup +133.1 ps at SS and hold +31.7 ps at FF, with +5 ps asked), the spare check with the used list (7 of 7), flat timing with +5 ps asked at FF, the clock tree (83.2 ps of skew), scan shift through all 21 chains, four-state simulation of the patched RTL, the withdrawn macro, the floorplan, the channels and the SLVT share.
 
 The fixed top is signed off: F4's record run ended SIGNOFF PASS.
+
+``make release`` then ran on the same build folder, with the layouts up to date, as a trial of its recipe (flow/signoff_runs.sh) and not as the release run, and ended with status 0 in 1 h 34 min::
+
+   etm_partition: SIGNOFF PASS etm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   etm_partition-release: SIGNOFF PASS etm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   etm_top: SIGNOFF PASS etm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   etm_top-release: SIGNOFF PASS etm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   etm_top_mcast_floor: SIGNOFF PASS etm_top_mcast_floor: 31 passed; not applicable: antenna, rebuilt, faults
+   etm_top_mcast_floor-release: SIGNOFF PASS etm_top_mcast_floor: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's pair took 15 minutes, 1.1's top's pair 45 minutes beside the fix stage (built again, equal byte for byte) and 1.1's checks, and the fix's pair 34 minutes beside the fix's checks and its hand-off.
+Every project check passed, and the hand-off's top views came from the fixed database, with the used spares marked in etm_top.spares.csv.
+An earlier try of ``make fix-handoff`` had started the fix stage again with the partition's settings (route layers M2-M6), because the fix's make passed its BUILD_DIR down to the partition's make; it was stopped before it wrote a database, and the partition's make now names its own folder and sources.
 Release 1.2's release run, ``make release`` from an empty build folder of a clean clone, has not been made.

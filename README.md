@@ -92,7 +92,7 @@ A miss that is not closed stands in signoff/pending with its figure, and that fi
 | `make part-place`, `make top-grt` and so on | the flow of a level up to a stage (synth, scan, floorplan, pdn, place, cts, grt, route, final), and part-abstract and top-abstract for a level's LEF and Liberty views |
 | `make handoff` | 1.1's hand-off views of both levels in build/handoff/, with the macro table, the spare tables and a manifest that names the commit |
 | `make signoff` | rebuilds both levels of 1.1 and the fix, runs `signoff run` on the partition, 1.1's top and the fixed top, each as soon as its layout is built (flow/signoff_runs.sh), the project's checks on 1.1 and on the fix (`make checks`, `make fix-checks`) and the fix's hand-off (top views from the fixed database, the partition's from 1.1) |
-| `make release` | `make signoff` with a `signoff run --release` beside each plain run, whose release bars compare the figures with the committed runs/signoff.csv (1.1's release run, without the fix, took 3 h 42 min on one machine). 1.1 is released from its own commit, d2f33e9 |
+| `make release` | `make signoff` with a `signoff run --release` beside each plain run, whose release bars compare the figures with the committed runs/signoff.csv (1.1's release run, without the fix, took 3 h 42 min on one machine; on F4's build folder with the layouts up to date, the six runs, the checks and the hand-off took 1 h 34 min). 1.1 is released from its own commit, d2f33e9 |
 | `make record` | a `signoff run --record` for each of the three configurations in a run of its own, which writes runs/signoff.csv after a change that moves the figures |
 | `make bump-sources` | writes the feed points under the top's bumps into signoff/etm_top.sources.toml, and `make signoff` stops if the committed points no longer match |
 | `make fix-src` | writes the sources of release 1.2's fix under build/, a copy of 1.1's RTL and bench with the patch from eco/ applied |
