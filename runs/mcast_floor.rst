@@ -184,6 +184,7 @@ Sign-off of F4
 Routing found 0 violations and 0 opens in 40,776 signal nets, and DRC 0 violations on the deck's 174 windows.
 Frozen and the goals count 0 cells added, removed, moved or resized and 30 nets rerouted.
 The run wrote the fix's 16 rows of runs/signoff.csv.
+``make record`` afterwards ran ``--record`` on all three configurations of the same build folder (partition 28, 1.1's top 29 and the fix 30 checks passed, each SIGNOFF PASS) and wrote runs/signoff.csv unchanged, so the rows of the partition and 1.1's top are still those of P14 and T27.
 
 .. list-table::
    :header-rows: 1
