@@ -303,7 +303,8 @@ Runs that cover R29 to R33
 --------------------------
 
 These rows rest on the fix builds F1 and F4 on a rebuild of 1.1 equal to P14 and T27 (runs/mcast_floor.rst).
-F4, routed in corner rounds, is F1 with the corner-spacing markers closed; its record run ended SIGNOFF PASS, and release 1.2's release run has not been made.
+F4, routed in corner rounds, is F1 with the corner-spacing markers closed; its record run ended SIGNOFF PASS.
+Release 1.2's release run of commit 669c421 (P16, T29 and F5) built the fix again from an empty folder and passed the same checks with F4's figures (runs/release.rst).
 
 .. list-table::
    :header-rows: 1

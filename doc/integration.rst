@@ -304,12 +304,69 @@ Software that keeps the threshold between 3 and the share sees no change.
 
 The fix is made in metal and vias on 1.1's top, and the partition stays as in 1.1.
 It uses 11 spares of the north band's groups g03 to g06 (five NOR2 and NAND2 gates for the floor, two OR2 and an AND2 into bits 1 and 0, and two BUFx2 that drive the far row of each bit), and the spare table of the 1.2 hand-off (etm_top.spares.csv) marks them with their nets.
-Its build F4 is signed off by its record run, and its hand-off is written by ``make fix-handoff``; release 1.2 has no release run yet, so no hand-off of it has been issued (runs/mcast_floor.rst).
+Release 1.2's release run (commit 669c421, fixed top F5 on 1.1's rebuilt top T29) signed it off and wrote its hand-off (runs/release.rst); the fix's builds are recorded in runs/mcast_floor.rst.
 
 Results
 -------
 
 Each release hands over the views that its own release run wrote, and build/handoff/MANIFEST names the commit of that run.
+
+Release 1.2
+~~~~~~~~~~~
+
+``make release`` on commit 669c421 built both levels of 1.1 from an empty folder, partition P16 and top T29, checked them against 1.1's checksums (equal byte for byte), made the metal-only fix F5 on T29 and wrote the 1.2 hand-off (runs/release.rst).
+Its MANIFEST names commit 669c421.
+The top's views come from the fixed database F5 and the partition's from P16, which is 1.1's partition; the top's spare table etm_top.spares.csv marks the 11 used spares with their nets.
+The partition, 1.1's top and the fixed top ended SIGNOFF PASS, plain and with ``--release``, and passed the record check, so their figures are those of runs/signoff.csv.
+Hold at FF keeps the +5 ps reserve at both levels, across the hierarchy and on every load of a net that the fix changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - etm_partition
+     - etm_top (fixed)
+     - Run
+   * - sign-off, plain and ``--release``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF PASS, 31 passed
+     - P16 and F5
+   * - cells changed by the fix, nets rerouted
+     -
+     - 0 and 30
+     - F5 sign-off, frozen and goals
+   * - setup at SS
+     - +11.7 ps
+     - +17.3 ps
+     - P16 and F5 sign-off
+   * - hold at FF, both modes
+     - +7.3 ps
+     - +9.7 ps
+     - P16 and F5 sign-off
+   * - static IR drop, VDD and VSS
+     - 0.602% and 0.665%
+     - 1.938% and 1.930%
+     - P16 and F5 sign-off
+   * - power (estimate)
+     - 32.4 mW
+     - 167.5 mW
+     - P16 and F5 sign-off
+   * - port registers from the mean, at SS
+     - 26.9 ps
+     - 21.8 ps
+     - P16 and F5 sign-off
+   * - flat timing across the hierarchy
+     -
+     - setup +12.1 ps at SS, hold +8.7 ps at FF in both modes (+5 ps asked)
+     - F5 with P16, scripts/flat_timing.sh --hold-ps 5
+   * - loads of the changed nets
+     -
+     - hold at least +31.7 ps at FF, setup at least +133.1 ps at SS (func)
+     - F5, make fix-reach
+   * - clock insertion and skew
+     - 255.2 ps and 46.6 ps at SS
+     - 437.9 ps and 83.2 ps across the hierarchy at SS
+     - P16 and F5, scripts/flat_timing.sh --clock-tree
 
 Release 1.1
 ~~~~~~~~~~~
@@ -403,9 +460,9 @@ On the views of 1.0's release run (T25) the arcs written over the model's are 28
 Open items
 ----------
 
-- The skew across the hierarchy is 83.0 ps at SS on T27, against the 100 ps limit and 70.4 ps in 1.0 (T25). The latest sink, a register of walker entry 1, has three buffer levels after its entry's clock gate, and why the tree builder made that branch deeper is not traced.
-- The top's static drop of 1.938% on VDD leaves 0.06 points of its 2.0% share (T27 record).
+- The skew across the hierarchy is 83.0 ps at SS on T27, against the 100 ps limit and 70.4 ps in 1.0 (T25). The latest sink, a register of walker entry 1, has three buffer levels after its entry's clock gate, because that gate's 114 sinks spread over 107.6 um and the tree builder gives every sink of a gate the same depth (runs/top_skew_t27.rst). What moved the skew by 11.5 ps from T26 is not shown, since T26's database is gone.
+- The top's static drop of 1.938% on VDD leaves 0.06 points of its 2.0% share (T27 record, and the same on F5).
 - After routing, the four partition clock pins arrived within 10.9 ps of each other at SS on 1.0's T24, against 1.4 ps at global route, most of it in the trunk's routed wires to the east half. The flow was not changed for it, and no figure for 1.1 is recorded.
 - The top's DRC covers the windows that sign-off draws, 174 of its 867 in 1.0's release run (T25).
 - Timing and power of the SRAMs rest on typical-only views, so every figure that includes them is an estimate.
-- Release 1.2 has no release run yet. Its fixed top, F4, is signed off by its record run (runs/mcast_floor.rst).
+- The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation are recorded for 1.0's hand-off only, not for 1.1's or 1.2's.

@@ -234,4 +234,4 @@ The fixed top is signed off: F4's record run ended SIGNOFF PASS.
 The partition's pair took 15 minutes, 1.1's top's pair 45 minutes beside the fix stage (built again, equal byte for byte) and 1.1's checks, and the fix's pair 34 minutes beside the fix's checks and its hand-off.
 Every project check passed, and the hand-off's top views came from the fixed database, with the used spares marked in etm_top.spares.csv.
 An earlier try of ``make fix-handoff`` had started the fix stage again with the partition's settings (route layers M2-M6), because the fix's make passed its BUILD_DIR down to the partition's make; it was stopped before it wrote a database, and the partition's make now names its own folder and sources.
-Release 1.2's release run, ``make release`` from an empty build folder of a clean clone, has not been made.
+Release 1.2's release run, ``make release`` of commit 669c421 from an empty build folder of a clean clone, then built the fix again as F5 and ended with all six runs SIGNOFF PASS (runs/release.rst).

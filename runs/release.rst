@@ -289,3 +289,49 @@ The ``--release`` runs passed the lock check (2 of 2) and the record check (17 o
 Every project check of the make passed: floorplan and chains (17 items at the partition, 21 at the top), withdrawn macro (26 items), scan shift through the partition's and the top's chains, four-state simulation (281 cycles, no unknown control output), link-array assertions (12 runs), flat timing, clock tree, SLVT share (3.4% with the four partitions), channels and the spare check at both levels.
 The hand-off holds every view of both levels, the spare tables etm_partition.spares.csv and etm_top.spares.csv among them, and the macro table with 22 SRAM instances; its MANIFEST's first line reads ``commit d2f33e909c783d80eddc364350dffe97fcff4493`` with no local changes.
 The make's log holds no error and no check reported FAIL; the make's exit status was not captured.
+
+Release run of 1.2: P16, T29 and F5, commit 669c421
+----------------------------------------------------
+
+``make release`` on commit 669c421 started at 01:52 in an empty build folder of a clean clone, with the locked limits beside the clone and an empty HOME, and ran without a stop to 06:09 (4 h 16 min 48 s by ``time``, exit status 0, 21.7 GB at most).
+Commit 669c421 holds 1.1's frozen RTL, flow and settings, the fix of eco/mcast_floor/ (its stage as of commit beaf978), the recipe of flow/signoff_runs.sh and the record of runs/signoff.csv written by ``make record`` on F4's build folder.
+The partition's layout took 58 minutes (route stage 47 minutes, 14.7 GB), the top's 1 h 48 min (route stage 86 minutes, 21.7 GB), on four threads.
+
+The partition P16 and 1.1's top T29 passed the check against eco/mcast_floor/start.sha256 (final database, DEF and netlist of both levels), so they equal the rebuild of 1.1 that the fix was made on byte for byte, and their pictures equal runs/images/etm_partition_final_p14.png and etm_top_final_t27.png byte for byte.
+The fix stage F5 then took 27 minutes and went as F4's did::
+
+   corners: round 1: 13 markers in the region, 9 on changed nets
+   corners: round 2: 6 markers in the region, 2 on changed nets
+   corners:   Corner Spacing M3 _06835_ net11465 at 270.342 132.089
+   corners:   Corner Spacing M3 _06835_ net16453 at 273.042 132.089
+   corners: round 3: 4 markers in the region, 0 on changed nets
+   rounds: no corner marker on a changed net after round 3
+
+F5's picture of the fix's region equals F4's (runs/images/etm_top_mcast_floor_fix.png) byte for byte, and its picture of the whole top equals T27's, since the fix draws no cell.
+F4's database is gone with its machine, so F5's final database was not compared with it; its checksum is 66b62669...df7d (sha256 of build/etm_top_mcast_floor/final.odb).
+
+The make's six sign-off runs ended::
+
+   etm_partition: SIGNOFF PASS etm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   etm_partition-release: SIGNOFF PASS etm_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   etm_top: SIGNOFF PASS etm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   etm_top-release: SIGNOFF PASS etm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   etm_top_mcast_floor: SIGNOFF PASS etm_top_mcast_floor: 31 passed; not applicable: antenna, rebuilt, faults
+   etm_top_mcast_floor-release: SIGNOFF PASS etm_top_mcast_floor: 31 passed; not applicable: antenna, rebuilt, faults
+
+The partition's pair took 14 minutes beside the top's flow, 1.1's top's pair 29 minutes beside the fix stage and 1.1's checks, and the fix's pair 29 minutes beside the fix's checks and hand-off.
+Every run passed the lock check and the record check (17 items at the partition, 18 at each top), so the figures are those of runs/signoff.csv::
+
+   figures: ... power_mw=32.418 period_ns=1.111 setup_slack_ns=0.011719 hold_slack_ns=0.007299 ...
+   figures: ... synth_cells=27568 ... wire_length_um=3.8757e+05 power_mw=167.49 ... setup_slack_ns=0.01922 hold_slack_ns=0.009785 ...
+   figures: ... synth_cells=27533 ... wire_length_um=3.8821e+05 power_mw=167.49 ... setup_slack_ns=0.017348 hold_slack_ns=0.009744 ...
+
+In the fix's ``--release`` run frozen found 0 changes in ports, base layers, placement, clock tree, pins, pin order and outline; the goals counted 0 cells added, removed, moved or resized and 30 nets rerouted (goal 30); routing found 0 violations, 0 shorts and 0 opens in 40,776 signal nets; DRC counted 0 violations on 174 windows, with 83,079 markers of the rules that stock blocks break (83,014 on T29); equivalence with the patched RTL's synthesis and with the patched RTL passed; the bench passed 16 of 16 runs on the patched design, coverage and mutants passed; IR drop is 1.938% on VDD and 1.930% on VSS.
+
+Every project check of the make passed.
+On 1.1 (P16 and T29): floorplan and chains (17 items at the partition, 21 at the top), withdrawn macro (26 items), scan shift through the partition's 4 and the top's 21 chains, four-state simulation (281 cycles, no unknown control output), link-array assertions (12 runs), flat timing (func setup +17.2 ps at SS, hold +8.7 ps at FF in both modes), clock tree (83.0 ps of skew across the hierarchy at SS), SLVT share (3.4% with the four partitions), channels (9.9 um, no cells) and the spare check at both levels.
+On the fix (F5 with P16): the reach check (80 pins in func, worst setup +133.1 ps at SS and hold +31.7 ps at FF; 81 pins over both modes with hold at least +5 ps), the spare check with the fix's list of used spares (7 of 7: 11 used spares dont-touch with exactly their 31 listed pins), flat timing with +5 ps of hold asked at FF (func setup +12.1 ps at SS, hold +8.7 ps at FF in both modes), clock tree (437.9 ps of insertion and 83.2 ps of skew across the hierarchy at SS), scan shift through all 21 chains, four-state simulation of the patched RTL (281 cycles), withdrawn macro, floorplan (21 items), channels and SLVT share.
+
+The hand-off in build/handoff holds every view of both levels, the top's from the fixed database F5 and the partition's from P16, with the macro table; its MANIFEST's first line reads ``commit 669c421524f0b85cc711a090b9420e152342b69b``.
+Its top spare table, etm_top.spares.csv, lists 369 spares and marks the 11 used ones with their nets.
+The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation were not repeated for 1.2.
