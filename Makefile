@@ -25,11 +25,11 @@ all: top-final
 
 # LEVELS
 # Each level runs in a make of its own, so that its settings keep their plain names.
-.PHONY: $(addprefix part-,$(STAGES) abstract handoff) $(addprefix top-,$(STAGES) abstract handoff)
-$(addprefix part-,$(STAGES) abstract handoff): part-%:
+.PHONY: $(addprefix part-,$(STAGES) abstract handoff macro_clock) $(addprefix top-,$(STAGES) abstract handoff macro_clock)
+$(addprefix part-,$(STAGES) abstract handoff macro_clock): part-%:
 	@$(MAKE) --no-print-directory LEVEL=$(PART) stage-$*
 
-$(addprefix top-,$(STAGES) abstract handoff): top-%:
+$(addprefix top-,$(STAGES) abstract handoff macro_clock): top-%:
 	@$(MAKE) --no-print-directory LEVEL=$(TOP) stage-$*
 
 # TESTS
@@ -68,10 +68,8 @@ handoff: layouts
 	@$(MAKE) --no-print-directory top-handoff
 	@$(MAKE) --no-print-directory $(HANDOFF)/macros.rst $(HANDOFF)/MANIFEST
 
-handoff_top := $(top_final)
-
-$(HANDOFF)/macros.rst: $(part_final).odb $(handoff_top).odb scripts/macro_table.py
-	openroad -python -no_splash -exit scripts/macro_table.py $(handoff_top).odb $(part_final).odb $@
+$(HANDOFF)/macros.rst: $(part_final).odb $(top_final).odb scripts/macro_table.py
+	openroad -python -no_splash -exit scripts/macro_table.py $(top_final).odb $(part_final).odb $@
 
 # The level builds are brought up to date first, and their stamps hold the
 # checksums of their inputs, so the views are those of the checkout's commit.
@@ -99,7 +97,7 @@ check_scan_shift_partition := python3 scripts/scan_shift_sim.py $(part_final).od
 check_scan_shift_top := python3 scripts/scan_shift_sim.py $(top_final).odb --partition $(part_final).odb
 check_four_state := scripts/four_state_sim.sh
 check_link_array := scripts/link_array_check.sh
-check_flat_timing := scripts/flat_timing.sh $(flat_inputs)
+check_flat_timing := scripts/flat_timing.sh $(flat_inputs) --hold-ps 5
 check_clock_tree := scripts/flat_timing.sh --clock-tree $(flat_inputs)
 check_slvt_share := python3 scripts/check_slvt_share.py $(part_final).odb $(top_final).odb --partition $(part_final).odb
 check_channels := python3 scripts/check_channels.py $(top_final).odb
@@ -124,121 +122,32 @@ bump-sources: $(top_final).odb
 # figures. The top's levels check reads the partition's run in
 # build/signoff/etm_partition.
 .PHONY: signoff release record
-SIGNED := $(PART) $(TOP) etm_top_mcast_floor
+SIGNED := $(PART) $(TOP)
 
-record: layouts fix
+record: layouts
 	@mkdir -p build/signoff
 	for level in $(SIGNED); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/$$level-record \
 	    > build/signoff/$$level-record.log 2>&1; tail -n 1 build/signoff/$$level-record.log; \
 	done
 
-# Release 1.2 signs off 1.1's partition and top and the fixed top, runs the
-# project's checks on 1.1 and on the fix, and writes the fix's hand-off.
 # flow/signoff_runs.sh starts each level's runs as soon as its layout is
-# built: the partition's beside the top's flow, 1.1's top's beside the fix
-# stage and 1.1's checks, the fix's beside its checks and hand-off.
+# built: the partition's beside the top's flow, the top's beside the
+# project's checks and the hand-off.
 signoff release:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/signoff_runs.sh $@
 
-# The project's checks of 1.1 and of the fix. Every step runs, and the
-# target fails if any does.
-.PHONY: checks fix-checks
-checks fix-checks:
+# Every step runs, and the target fails if any does.
+.PHONY: checks
+checks:
 	status=0; \
-	$(foreach check,$(if $(filter fix-checks,$@),$(FIX_CHECKS),$(PROJECT_CHECKS)),echo "=== $(check)"; $(check_$(check)) || { echo "=== $(check): FAIL"; status=1; };) \
+	$(foreach check,$(PROJECT_CHECKS),echo "=== $(check)"; $(check_$(check)) || { echo "=== $(check): FAIL"; status=1; };) \
 	exit $$status
 
 .PHONY: bump-check
 bump-check:
 	ODB=$(top_final).odb OUT=build/$(TOP)/bump_sources.toml $(OPENROAD) scripts/bump_sources.tcl
 	cmp build/$(TOP)/bump_sources.toml $(bump_sources) || { echo "$(bump_sources) does not match the top's layout: make bump-sources"; exit 1; }
-
-# METAL-ONLY FIX (RELEASE 1.2)
-# The fix's RTL, bench and model are a patch on a copy of 1.1's sources, so
-# that nothing which feeds 1.1's build changes. The copy is laid anew on
-# every call and its files keep their content, which the stamps compare.
-FIX := etm_top_mcast_floor
-FIX_DIR := build/$(FIX)
-fix_patch := eco/mcast_floor/floor.patch
-fix_files = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("eco/mcast_floor/design.json"))["files"] if not f.startswith("models/")))')
-
-.PHONY: fix-src fix-synth
-fix-src:
-	@rm -rf $(FIX_DIR)/src.new && mkdir -p $(FIX_DIR)/src.new
-	@cp -r rtl tb $(FIX_DIR)/src.new/
-	patch -p1 -s -d $(FIX_DIR)/src.new < $(fix_patch)
-	@mkdir -p $(FIX_DIR)/src && rsync -rc --delete $(FIX_DIR)/src.new/ $(FIX_DIR)/src/ && rm -rf $(FIX_DIR)/src.new
-
-fix-synth: fix-src
-	@$(MAKE) --no-print-directory LEVEL=$(TOP) BUILD_DIR=$(FIX_DIR) SYNTH_FILES="$(fix_files)" stage-synth
-
-# The fix starts from 1.1's layouts as make rebuilds them, which must match
-# the checksums that 1.1's build left (eco/mcast_floor/start.sha256).
-fix_make := $(MAKE) --no-print-directory LEVEL=$(TOP) BUILD_DIR=$(FIX_DIR)
-fix_final := $(FIX_DIR)/final
-
-.PHONY: fix-start fix fix-reach fix-handoff
-fix-start: layouts
-	sha256sum --check --strict eco/mcast_floor/start.sha256
-
-fix: fix-start fix-synth
-	@$(fix_make) $(fix_final).odb $(fix_final).gds $(fix_final).png $(FIX_DIR)/fix.png
-
-# REACH
-# Setup at SS and hold at FF on every load of every net that the fix
-# rewires, on 1.1's top and on the fix, each with sign-off's parasitics.
-reach_start := build/signoff/$(TOP)-parasitics/parasitics
-reach_fix := build/signoff/$(FIX)-parasitics/parasitics
-
-# The hand-off's own rule makes the same files inside a level's make.
-ifndef LEVEL
-$(reach_start)/SS.spef: $(top_final).odb
-	signoff run signoff/$(TOP).toml --only parasitics -j $(THREADS) --out build/signoff/$(TOP)-parasitics
-
-$(reach_fix)/SS.spef: $(fix_final).odb $(fix_final).gds
-	signoff run signoff/$(FIX).toml --only parasitics -j $(THREADS) --out build/signoff/$(FIX)-parasitics
-
-endif
-
-reach_tables := $(foreach side,start fix,$(foreach mode,func shift,$(FIX_DIR)/reports/reach_$(side)_$(mode).txt))
-
-$(FIX_DIR)/reports/reach_start_%.txt: $(reach_start)/SS.spef $(fix_final).odb eco/mcast_floor/reach.tcl
-	REACH_DB=$(top_final).odb REACH_SPEF=$(reach_start) REACH_MODE=$* REACH_PINS=$(FIX_DIR)/eco/reach_pins.txt REACH_OUT=$@ \
-	  $(fix_make) reach
-
-$(FIX_DIR)/reports/reach_fix_%.txt: $(reach_fix)/SS.spef eco/mcast_floor/reach.tcl
-	REACH_DB=$(fix_final).odb REACH_SPEF=$(reach_fix) REACH_MODE=$* REACH_PINS=$(FIX_DIR)/eco/reach_pins.txt REACH_OUT=$@ \
-	  $(fix_make) reach
-
-fix-reach: fix $(reach_tables)
-	python3 eco/mcast_floor/reach_table.py $(FIX_DIR) --hold-ps 5
-
-# CHECKS OF THE FIX
-# The project's checks on the fixed top, with 1.1's partition. The spare
-# check takes the fix's list of used spares, and flat timing asks the
-# reserve of +5 ps of hold at FF.
-fix_flat := --top $(fix_final).odb --partition $(part_final).odb --top-spef $(fix_final).spef --partition-spef $(part_final).spef
-FIX_CHECKS := fix_reach fix_spares fix_flat_timing fix_clock_tree fix_scan_shift fix_four_state fix_withdrawn_macro \
-  fix_floorplan fix_channels fix_slvt_share
-check_fix_reach := $(MAKE) --no-print-directory fix-reach
-check_fix_spares := openroad -python -no_splash -exit scripts/check_spares.py $(fix_final).odb --level $(TOP) --stage routed \
-  --used $(FIX_DIR)/eco/used_spares.csv
-check_fix_flat_timing := scripts/flat_timing.sh $(fix_flat) --hold-ps 5 --work build/checks/fix_flat_timing
-check_fix_clock_tree := scripts/flat_timing.sh --clock-tree $(fix_flat) --work build/checks/fix_clock_tree
-check_fix_scan_shift := python3 scripts/scan_shift_sim.py $(fix_final).odb --partition $(part_final).odb
-check_fix_four_state := scripts/four_state_sim.sh --rtl $(FIX_DIR)/src/rtl --work build/checks/fix_four_state
-check_fix_withdrawn_macro := python3 scripts/check_withdrawn_macro.py build/$(PART) $(FIX_DIR)
-check_fix_floorplan := openroad -python -no_splash -exit scripts/check_floorplan.py $(fix_final).odb --stage routed
-check_fix_channels := python3 scripts/check_channels.py $(fix_final).odb
-check_fix_slvt_share := python3 scripts/check_slvt_share.py $(part_final).odb $(fix_final).odb --partition $(part_final).odb
-
-# HAND-OFF OF THE FIX
-# The partition's views are 1.1's, the top's come from the fixed database.
-fix-handoff: fix
-	@$(MAKE) --no-print-directory part-handoff
-	@$(fix_make) stage-handoff
-	@$(MAKE) --no-print-directory handoff_top=$(fix_final) $(HANDOFF)/macros.rst $(HANDOFF)/MANIFEST
 
 ifdef LEVEL
 include flow/settings/$(LEVEL).mk
@@ -307,8 +216,8 @@ $(LEVEL_CHAINS): partition-chains
 	@true
 
 .PHONY: partition-views partition-layout partition-chains
-# The partition's make names its own folder and sources, since a make of the
-# fix passes its BUILD_DIR and SYNTH_FILES down to every make below it.
+# The partition's make names its own folder and sources, since the top's
+# make passes its own down to every make below it.
 part_make = $(MAKE) --no-print-directory LEVEL=$(PART) BUILD_DIR=$(PART_DIR) SYNTH_FILES='$(shell python3 flow/design_files.py $(PART))'
 
 partition-views:
@@ -382,44 +291,11 @@ $(B)/7_route.odb: $(B)/stamps/route
 	$(call TIMED,route) $(OPENROAD) -log $(B)/logs/route.log flow/route.tcl
 
 # FILL AND OUTPUTS
-ifneq ($(B),$(FIX_DIR))
 $(B)/stamps/final: $(B)/7_route.odb FORCE
 	$(call stamp,FINAL CTS,flow/final.tcl flow/eco.tcl $(call hooks,final) $(late) $< $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
 
 $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/stamps/final
 	$(call TIMED,final) $(OPENROAD) -log $(B)/logs/final.log flow/final.tcl
-else
-# METAL-ONLY FIX
-# The fix starts from 1.1's final top and its spare table. The edit picks
-# the spares and rewires them, the route step routes the changed nets alone
-# and splices them in, in rounds until the router's corner check finds no
-# marker on them, and the last step writes the outputs as the final stage
-# does.
-fix_start := build/$(TOP)/final.odb
-fix_scripts := eco/mcast_floor/session.py eco/mcast_floor/edit.py eco/mcast_floor/rounds.sh eco/mcast_floor/route.py \
-  eco/mcast_floor/corners.py eco/mcast_floor/finish.tcl
-
-$(B)/spares_start.csv: $(fix_start) scripts/spare_table.py
-	@mkdir -p $(@D)
-	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(TOP)
-
-$(B)/stamps/final: $(fix_start) $(B)/spares_start.csv FORCE
-	$(call stamp,ROUTE GRT,$(fix_scripts) $(late) $(fix_start) $(B)/spares_start.csv $(FLOW_SDC) $(sdc_includes) $(LEVEL_LIBS))
-
-$(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.spef &: $(B)/stamps/final
-	FIX_START=$(fix_start) FIX_SPARES=$(B)/spares_start.csv $(call TIMED,fix_edit) \
-	  openroad -python -no_splash -exit -log $(B)/logs/fix_edit.log eco/mcast_floor/edit.py
-	$(call TIMED,fix_route) eco/mcast_floor/rounds.sh
-	$(call TIMED,fix_finish) $(OPENROAD) -log $(B)/logs/fix_finish.log eco/mcast_floor/finish.tcl
-
-$(B)/fix.png: $(B)/final.odb eco/mcast_floor/image.tcl
-	$(OPENROAD) -log $(B)/logs/image_fix.log eco/mcast_floor/image.tcl
-
-.PHONY: reach
-reach:
-	@mkdir -p $(B)/reports
-	$(OPENROAD) -log $(B)/logs/$(basename $(notdir $(REACH_OUT))).log eco/mcast_floor/reach.tcl
-endif
 
 # LAYOUT
 $(B)/stamps/gds: $(B)/final.def $(LEVEL_LAYOUTS) FORCE
@@ -453,14 +329,21 @@ $(B)/$(LEVEL).lef $(abstract_libs) &: $(B)/stamps/abstract
 	$(foreach corner,$(ABSTRACT_CORNERS),ABSTRACT_CORNER=$(corner) $(OPENROAD) -log $(B)/logs/abstract_$(corner).log flow/abstract.tcl && \
 	  $(if $(abstract_tree_arcs),ABSTRACT_CORNER=$(corner) $(OPENROAD) -log $(B)/logs/tree_arcs_$(corner).log $(abstract_tree_arcs) &&)) true
 
+# MACRO CLOCK PINS
+# Arrival of each SRAM clock pin and the worst slack on the macro's inputs,
+# one corner a session, on the final layout or on MACRO_CLOCK_SOURCE.
+MACRO_CLOCK_SOURCE ?= final
+.PHONY: stage-macro_clock
+stage-macro_clock: $(B)/$(MACRO_CLOCK_SOURCE).odb
+	$(foreach corner,$(KIT_CORNERS),MACRO_CLOCK_SOURCE=$(MACRO_CLOCK_SOURCE) MACRO_CLOCK_CORNER=$(corner) \
+	  $(OPENROAD) -log $(B)/logs/macro_clock_$(MACRO_CLOCK_SOURCE)_$(corner).log flow/macro_clock.tcl &&) true
+
 # HAND-OFF
 # Sign-off times the layout on parasitics that it extracts itself at each of
 # its corners, and the hand-off carries those, from a run of that one check
 # in a folder of its own.
 H := $(HANDOFF)/$(LEVEL)
-# The fix's top is judged by a configuration of its own.
-SIGNOFF_NAME := $(if $(filter $(FIX_DIR),$(B)),$(FIX),$(LEVEL))
-signoff_parasitics := build/signoff/$(SIGNOFF_NAME)-parasitics
+signoff_parasitics := build/signoff/$(LEVEL)-parasitics
 signoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(signoff_parasitics)/parasitics/$(corner).spef)
 
 stage-handoff: $(addprefix $(H)/$(LEVEL),.gds .def .v .sim.v .scan_chains .spares.csv .lef) \
@@ -472,7 +355,7 @@ $(H):
 	mkdir -p $@
 
 $(signoff_spefs) &: $(B)/final.odb
-	signoff run signoff/$(SIGNOFF_NAME).toml --only parasitics -j $(THREADS) --out $(signoff_parasitics)
+	signoff run signoff/$(LEVEL).toml --only parasitics -j $(THREADS) --out $(signoff_parasitics)
 
 $(H)/$(LEVEL).gds $(H)/$(LEVEL).def: $(H)/$(LEVEL).%: $(B)/final.% | $(H)
 	cp $< $@
@@ -486,11 +369,8 @@ $(H)/$(LEVEL)_%.spef: $(signoff_parasitics)/parasitics/%.spef | $(H)
 $(H)/$(LEVEL).v $(H)/$(LEVEL).sim.v $(H)/$(LEVEL).scan_chains &: $(B)/final.odb flow/handoff.tcl flow/scan_chains.tcl $(LEVEL_CHAINS) | $(H)
 	$(OPENROAD) -log $(B)/logs/handoff.log flow/handoff.tcl
 
-# The fix's table marks the spares that it uses.
-fix_used := $(if $(filter $(FIX_DIR),$(B)),$(B)/eco/used_spares.csv)
-
-$(H)/$(LEVEL).spares.csv: $(B)/final.odb scripts/spare_table.py scripts/check_spares.py $(fix_used) | $(H)
-	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(LEVEL) $(if $(fix_used),--used $(fix_used))
+$(H)/$(LEVEL).spares.csv: $(B)/final.odb scripts/spare_table.py scripts/check_spares.py | $(H)
+	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(LEVEL)
 
 $(H)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(B)/final.odb $(signoff_spefs) flow/handoff_sdc.tcl $(sdc_includes) $(LEVEL_LIBS) | $(H)
 	HANDOFF_MODE=$* SIGNOFF_RUN=$(signoff_parasitics) $(OPENROAD) -log $(B)/logs/handoff_$*.log flow/handoff_sdc.tcl

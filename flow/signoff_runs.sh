@@ -1,17 +1,11 @@
 #!/bin/bash
 # make signoff and make release (argument: signoff or release).
 #
-# Builds 1.1's partition and top and the fix, runs `signoff run` on each of
-# the three configurations (and `signoff run --release` beside each in a
-# release), the project's checks on 1.1 and on the fix, and the fix's
-# hand-off. Each level's runs start as soon as its layout is built, so that
-# they overlap the next level's flow:
-#   1. the partition's layout;
-#   2. the partition's runs, beside the top's flow;
-#   3. 1.1's top's runs, beside the fix stage and then 1.1's checks;
-#   4. the fix's runs, beside the fix's checks and then its hand-off.
-# The top's levels check reads the partition's run, so step 3 starts after
-# the partition's runs end. Every step runs; the script fails if any does.
+# Each level's runs start as soon as its layout is built, so that they
+# overlap the next step: the partition's beside the top's flow, the top's
+# beside the project's checks and the hand-off. The top's levels check
+# reads the partition's run, so the top's runs start after the partition's
+# end. Every step runs; the script fails if any does.
 set -uo pipefail
 mode=$1
 case $mode in
@@ -61,20 +55,10 @@ finish etm_partition
 
 $make bump-check || exit 1
 start etm_top
-step "fix stage"
-if $make fix; then
-  step "checks of 1.1"
-  $make checks || status=1
-  finish etm_top
-  start etm_top_mcast_floor
-  step "checks of the fix"
-  $make fix-checks || status=1
-  step "hand-off of the fix"
-  $make fix-handoff || status=1
-  finish etm_top_mcast_floor
-else
-  status=1
-  finish etm_top
-fi
+step "project checks"
+$make checks || status=1
+step "hand-off"
+$make handoff || status=1
+finish etm_top
 step "end, status $status"
 exit $status

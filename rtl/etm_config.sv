@@ -72,6 +72,8 @@ module etm_config
   logic target_partition;
 
   logic top_write;
+  logic multicast_floor;
+  logic [8:0] multicast_data;
   logic [31:0] top_read_data;
   logic staging_write;
   logic staging_clk;
@@ -183,6 +185,11 @@ module etm_config
   // TOP REGISTERS
   assign top_write = issue & target_top & request_write;
 
+  // Multicast threshold writes below 3 store 3. A lower threshold would hold an entry with three
+  // copies to one port for good.
+  assign multicast_floor = (request_data[8:2] == 7'd0);
+  assign multicast_data = {request_data[8:2], request_data[1:0] | {2{multicast_floor}}};
+
   for (genvar port = 0; port < PORTS; port++) begin : gen_port_registers
     logic rate_clk;
     logic burst_clk;
@@ -249,7 +256,7 @@ module etm_config
       if (!logic_rst_n) begin
         multicast <= 9'd22;
       end else begin
-        multicast <= request_data[8:0];
+        multicast <= multicast_data;
       end
     end
 

@@ -30,19 +30,3 @@ etm_top,setup_slack_ns,0.01922
 etm_top,synth_cells,27568
 etm_top,timed_endpoints,29617
 etm_top,wire_length_um,387573
-etm_top_mcast_floor,bench_dequeue_latency,4
-etm_top_mcast_floor,bench_dequeue_rate,1
-etm_top_mcast_floor,bench_unicast_latency,5
-etm_top_mcast_floor,cell_area_um2,5750.44
-etm_top_mcast_floor,core_area_um2,82626.6
-etm_top_mcast_floor,die_area_um2,84068.3
-etm_top_mcast_floor,excepted_endpoints,76
-etm_top_mcast_floor,exceptions,12
-etm_top_mcast_floor,hold_slack_ns,0.009744
-etm_top_mcast_floor,max_delays_ns,1.111
-etm_top_mcast_floor,period_ns,1.111
-etm_top_mcast_floor,power_mw,167.494
-etm_top_mcast_floor,setup_slack_ns,0.017348
-etm_top_mcast_floor,synth_cells,27533
-etm_top_mcast_floor,timed_endpoints,29617
-etm_top_mcast_floor,wire_length_um,388206

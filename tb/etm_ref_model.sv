@@ -1148,7 +1148,7 @@ package etm_ref_model_pkg;
         else if (address < 'h30) fill_threshold[address - 'h20] = data[8:0];
         else if (address == 'h30) xoff_queue_threshold = data[6:0];
         else if (address == 'h31) xoff_free_threshold = data[8:0];
-        else if (address >= 'h40 && address < 'h50) multicast_threshold[address - 'h40] = data[8:0];
+        else if (address >= 'h40 && address < 'h50) multicast_threshold[address - 'h40] = data[8:2] == 0 ? 9'd3 : data[8:0];
         return -1;
       end
       if (is_partition_address(address)) begin
