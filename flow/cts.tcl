@@ -14,11 +14,11 @@ flow_restrict_cells $::env(CTS_TREE_VTS)
 # estimate, so it gets the layer that the tree is routed on.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 
-# MACRO CLOCK PINS
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well apart from the registers. Their clock pins leave the clock net now and
-# join the register tree once it is built, on the leaf net of the nearest
-# register that shared their net.
+# MACRO CLOCK GATES
+# Each SRAM clock pin hangs on a clock gate of its own. The tree builder would
+# put those gates on a tree of their own, clocked well apart from the
+# registers, so they leave the clock net now and join the register tree once
+# it is built, near the leaf of the register that stood nearest to the pin.
 proc cts_is_register {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && [$master isSequential] && ![string match $::env(CTS_CLOCK_GATE) [$master getName]]}]
@@ -27,6 +27,15 @@ proc cts_is_register {inst} {
 proc cts_pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc cts_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "net [$net getName] has no driver"
 }
 
 set detached {}
@@ -39,9 +48,14 @@ foreach inst [flow_macros] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [[$iterm getMTerm] getName] ni $clock_pins} continue
+    set gate [[cts_driver $net] getInst]
+    if {![string match $::env(CTS_CLOCK_GATE) [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+      error "[$inst getName]/[[$iterm getMTerm] getName] is not alone behind a clock gate"
+    }
+    set gate_clock [$gate findITerm CLK]
     lassign [cts_pin_centre $iterm] x y
     set nearest ""
-    foreach peer [$net getITerms] {
+    foreach peer [[$gate_clock getNet] getITerms] {
       set register [$peer getInst]
       if {![cts_is_register $register]} continue
       lassign [$register getLocation] peer_x peer_y
@@ -52,13 +66,14 @@ foreach inst [flow_macros] {
       }
     }
     if {$nearest eq ""} {
-      error "[$inst getName]/[[$iterm getMTerm] getName] shares its clock net with no register"
+      error "[$gate getName] shares its clock net with no register"
     }
-    $iterm disconnect
-    lappend detached [list $iterm $nearest]
+    $gate_clock disconnect
+    $net setSigType CLOCK
+    lappend detached [list $gate $iterm $nearest]
   }
 }
-puts "cts: [llength $detached] macro clock pins detached"
+puts "cts: [llength $detached] macro clock gates detached"
 
 # TREE
 # With two corners loaded the tree builder finds no layout for its dummy load
@@ -70,55 +85,48 @@ set cts_args [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFER
 flow_hook cts pre
 clock_tree_synthesis {*}$cts_args
 
-# A bank's two clock pins load a leaf with 50 fF, more than its 30 flops,
-# and on run P8 such leaves read up to 105 ps of slew at TT against
-# sign-off's 60. Where CTS_MACRO_BUFFER is set, each macro gets a buffer of
-# its own beside its clock pins, driven by the net above the nearest
-# register's leaf, so that it stands at the depth of that leaf.
-proc cts_leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  error "clock net [$net getName] has no driver"
-}
-
-set macro_buffers {}
-foreach pair $detached {
-  lassign $pair iterm peer
+# Each gate stands beside its pin, outside the halo, and takes the size that
+# gives its pin the arrival that a buffer at the leaf's depth gave it. With
+# CTS_MACRO_TAP = parent the gate is fed from the net above the nearest
+# register's leaf, so that it stands at that leaf's depth; with leaf it hangs
+# on the leaf itself, for a level's tree hook to take further.
+set gate_master [[ord::get_db] findMaster $::env(CTS_MACRO_GATE)]
+set halo [flow_dbu $::env(FLOOR_HALO)]
+foreach entry $detached {
+  lassign $entry gate iterm peer
   set leaf [$peer getNet]
-  if {$::env(CTS_MACRO_BUFFER) eq ""} {
-    $iterm connect $leaf
-    continue
+  $gate swapMaster $gate_master
+  lassign [cts_pin_centre $iterm] x y
+  set box [[$iterm getInst] getBBox]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set x [expr {[$box xMin] - $halo - [$gate_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
   }
-  set inst [$iterm getInst]
-  if {![dict exists $macro_buffers [$inst getName]]} {
-    set leaf_buffer [[cts_leaf_driver $leaf] getInst]
-    set parent ""
-    foreach input [$leaf_buffer getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set parent [$input getNet]
+  $gate setLocation $x [expr {$y - [$gate_master getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  switch $::env(CTS_MACRO_TAP) {
+    leaf {
+      [$gate findITerm CLK] connect $leaf
+    }
+    parent {
+      set parent ""
+      foreach input [[[cts_driver $leaf] getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set parent [$input getNet]
+        }
       }
+      if {$parent eq ""} {
+        error "leaf [$leaf getName] has a driver without an input net"
+      }
+      [$gate findITerm CLK] connect $parent
     }
-    if {$parent eq ""} {
-      error "leaf buffer [$leaf_buffer getName] has no input net"
+    default {
+      error "CTS_MACRO_TAP is leaf or parent, not '$::env(CTS_MACRO_TAP)'"
     }
-    set master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
-    lassign [cts_pin_centre $iterm] x y
-    set halo [flow_dbu $::env(FLOOR_HALO)]
-    set box [$inst getBBox]
-    if {$x - [$box xMin] < [$box xMax] - $x} {
-      set x [expr {[$box xMin] - $halo - [$master getWidth]}]
-    } else {
-      set x [expr {[$box xMax] + $halo}]
-    }
-    set net [flow_clock_buffer clkbuf_macro_[dict size $macro_buffers] $master $x $y $parent]
-    dict set macro_buffers [$inst getName] $net
   }
-  $iterm connect [dict get $macro_buffers [$inst getName]]
 }
-puts "cts: [dict size $macro_buffers] macro clock buffers"
+puts "cts: [llength $detached] macro clock gates on the tree as [$gate_master getName]"
 
 # SCAN ORDER
 scan_reorder

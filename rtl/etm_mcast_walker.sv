@@ -219,6 +219,7 @@ module etm_mcast_walker
 
   // GROUP HEAD BANKS
   for (genvar bank = 0; bank < HEAD_BANKS; bank++) begin : gen_head_bank
+    logic clock_enable;
     logic enable;
     logic write_enable;
     logic [7:0] address;
@@ -226,6 +227,9 @@ module etm_mcast_walker
     assign enable = init_active
                   | (head_issue & (request_bank == bank[1:0]))
                   | (table_head_access & (table_index[9:8] == bank[1:0]));
+    assign clock_enable = init_active
+                        | (request_valid & (request_bank == bank[1:0]))
+                        | (table_head_access & (table_index[9:8] == bank[1:0]));
     assign write_enable = init_active | (table_head_access & table_write);
 
     always_comb begin
@@ -240,6 +244,8 @@ module etm_mcast_walker
 
     etm_ram_1rw_256x64 u_ram (
       .clk         (clk),
+      .scan_en     (scan_en),
+      .clock_enable(clock_enable),
       .enable      (enable),
       .write_enable(write_enable),
       .address     (address),
@@ -348,8 +354,12 @@ module etm_mcast_walker
   assign start_pop = start_drop | (chain_issue & candidate_new);
   assign chain_address = table_chain_access ? table_index[7:0] : candidate_address;
 
+  // A chain read can follow only a return, a stalled walk or a waiting start, so the clock opens on those
+  // registers, since chain_issue depends on the memory's own output.
   etm_ram_1rw_256x64 u_chain_ram (
     .clk         (clk),
+    .scan_en     (scan_en),
+    .clock_enable(chain_return | walk_pending | start_ready | table_chain_access),
     .enable      (chain_issue | table_chain_access),
     .write_enable(table_chain_access & table_write),
     .address     (chain_address),

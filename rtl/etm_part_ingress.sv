@@ -10,6 +10,7 @@ module etm_part_ingress (
 
   // ADMISSION
   input  logic              slot_ready,
+  output logic              pending,  // input register holds a descriptor
   input  logic [3:0][8:0]   unicast_share,
   input  logic [3:0][8:0]   multicast_share,
   output logic              admit,
@@ -67,6 +68,7 @@ module etm_part_ingress (
   assign input_port = input_descriptor.port[1:0];
   assign input_multicast = input_descriptor.kind[0];
   assign below_share = below[{input_multicast, input_port}];
+  assign pending = input_valid;
   assign admit = input_valid && slot_ready && below_share;
   assign drop = input_valid && !admit;
   assign admit_queue = {input_port, input_descriptor.class_id};

@@ -1,8 +1,10 @@
 // Descriptor store of four 64x64 banks, with the bank multiplexer and its output register.
 module etm_part_store (
   input  logic        clk,
+  input  logic        scan_en,
 
   // WRITE
+  input  logic        write_pending,  // a descriptor waits in the input register
   input  logic        write_enable,
   input  logic [7:0]  write_slot,
   input  logic [63:0] write_data,
@@ -21,15 +23,24 @@ module etm_part_store (
   logic [63:0] bank_data;
 
   // BANKS
+  // The write clock opens for the prefetched slot's bank whenever a descriptor waits, before the admission
+  // decision, so the admission path ends on the macro's enable and not on the gate.
   for (genvar b = 0; b < 4; b++) begin : g_bank
+    logic bank_read;
+
+    assign bank_read = read_enable && read_slot[7:6] == 2'(b);
+
     etm_ram_1r1w_64x64 u_bank (
-      .clk          (clk),
-      .read_enable  (read_enable && read_slot[7:6] == 2'(b)),
-      .read_address (read_slot[5:0]),
-      .read_data    (bank_read_data[b]),
-      .write_enable (write_enable && write_slot[7:6] == 2'(b)),
-      .write_address(write_slot[5:0]),
-      .write_data   (write_data)
+      .clk               (clk),
+      .scan_en           (scan_en),
+      .read_clock_enable (bank_read),
+      .read_enable       (bank_read),
+      .read_address      (read_slot[5:0]),
+      .read_data         (bank_read_data[b]),
+      .write_clock_enable(write_pending && write_slot[7:6] == 2'(b)),
+      .write_enable      (write_enable && write_slot[7:6] == 2'(b)),
+      .write_address     (write_slot[5:0]),
+      .write_data        (write_data)
     );
   end
 

@@ -50,6 +50,7 @@ module etm_partition #(
   logic [7:0] free_slot;
   logic [8:0] free_count;
   logic admit;
+  logic admit_pending;
   logic [4:0] admit_queue;
   logic [63:0] admit_data;
   logic arrival_valid;
@@ -133,6 +134,7 @@ module etm_partition #(
     .enq_data           (enq_data),
     .enq_ready          (enq_ready),
     .slot_ready         (slot_ready),
+    .pending            (admit_pending),
     .unicast_share      (unicast_share),
     .multicast_share    (multicast_share),
     .admit              (admit),
@@ -179,6 +181,8 @@ module etm_partition #(
   // STORE
   etm_part_store u_store (
     .clk           (clk),
+    .scan_en       (scan_en),
+    .write_pending (admit_pending),
     .write_enable  (admit),
     .write_slot    (free_slot),
     .write_data    (admit_data),

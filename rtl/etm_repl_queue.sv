@@ -4,6 +4,7 @@ module etm_repl_queue
 (
   input  logic clk,
   input  logic logic_rst_n,
+  input  logic scan_en,
 
   input  logic head_multicast,
   input  logic [WORD_WIDTH-1:0] head_word,
@@ -90,14 +91,19 @@ module etm_repl_queue
   assign descriptor = read_data[54:0];
   assign unused_read_bits = read_data[63:55];
 
+  // The clocks open on the registered causes of each access: the write's room check and the read's take
+  // come later in the cycle than the gates' setup allows.
   etm_ram_1r1w_64x64 u_ram (
-    .clk          (clk),
-    .read_enable  (read),
-    .read_address (read_pointer),
-    .read_data    (read_data),
-    .write_enable (write),
-    .write_address(write_pointer),
-    .write_data   (head_word)
+    .clk               (clk),
+    .scan_en           (scan_en),
+    .read_clock_enable (unread != '0),
+    .read_enable       (read),
+    .read_address      (read_pointer),
+    .read_data         (read_data),
+    .write_clock_enable(head_multicast),
+    .write_enable      (write),
+    .write_address     (write_pointer),
+    .write_data        (head_word)
   );
 
 endmodule

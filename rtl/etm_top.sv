@@ -177,6 +177,7 @@ module etm_top
   etm_repl_queue u_repl_queue (
     .clk               (clk),
     .logic_rst_n       (logic_rst_n),
+    .scan_en           (scan_en),
     .head_multicast    (head_multicast),
     .head_word         (head_word),
     .room              (replication_room),

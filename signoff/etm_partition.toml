@@ -7,6 +7,12 @@ synth = "build/etm_partition/1_synth.v"
 odb = "build/etm_partition/final.odb"
 gds = "build/etm_partition/final.gds"
 
+# POWER
+# A third below release 1.2 on the bench's workload at 900 MHz, for a partition.
+[[goal]]
+figure = "power_mw"
+max = 21.6
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]

@@ -7,6 +7,12 @@ synth = "build/etm_top/1_synth.v"
 odb = "build/etm_top/final.odb"
 gds = "build/etm_top/final.gds"
 
+# POWER
+# A third below release 1.2 on the bench's workload at 900 MHz, for the block, each partition at its own run's power.
+[[goal]]
+figure = "power_mw"
+max = 111.6
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]

@@ -40,7 +40,12 @@ export CTS_PORT_WINDOW := 45
 # spread over 16 by 28 um read 63 ps there, so leaves span at most 24 um.
 export CTS_CLUSTER_DIAMETER := 24
 export CTS_SETUP_MARGIN := 0
-export CTS_MACRO_BUFFER :=
+# Each SRAM clock pin has a gate of its own, fed from the net above the leaf
+# of the nearest register. ICGx5 in SLVT drives one 25 fF pin in 46 ps at SS
+# and 26 at FF, as the BUFx12 that drove both pins of a bank did, so the pins
+# keep the arrival that their input hold was closed at.
+export CTS_MACRO_GATE := ICGx5_ASAP7_75t_SL
+export CTS_MACRO_TAP := parent
 
 # Each chain starts on the earliest leaf at FF among its first few (see
 # scan_early_heads). Among four, P13's partition kept a head 17.8 ps after

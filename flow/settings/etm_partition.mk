@@ -35,7 +35,6 @@ export PLACE_DENSITY := 0.62
 # CLOCK TREE
 # The banks' clock pins join the register tree after it is built.
 export CTS_MACRO_SINKS := fakeregfile_64x64
-export CTS_MACRO_BUFFER := BUFx12_ASAP7_75t_SL
 export CTS_CONTROL_PORTS := clk rst_n scan_en test_mode scan_in* scan_out*
 
 # ROUTING

@@ -61,9 +61,12 @@ export PLACE_DENSITY := 0.55
 export PLACE_MAX_WIRE_LENGTH := 80
 
 # CLOCK TREE
-# The SRAMs' clock pins join the register tree after it is built. The
-# partitions' clock pins stay on the tree, which the level's own hook builds.
+# The SRAMs' clock gates join the register tree after it is built, on the
+# nearest register's leaf, and the tree hook takes them up a level once the
+# trunk is balanced. The partitions' clock pins stay on the tree, which the
+# level's own hook builds.
 export CTS_MACRO_SINKS := fakeregfile_64x64 fakeram_256x64
+export CTS_MACRO_TAP := leaf
 export CTS_CONTROL_PORTS := clk tod_clk rst_n tod_rst_n scan_en test_mode scan_in* scan_out*
 
 # The top's sinks are balanced to the partition's registers at FF, which
