@@ -47,7 +47,6 @@ set side [expr {$corner eq [lindex $::env(KIT_CORNERS) 0] ? "max" : "min"}]
 set output [open $build/reports/macro_clock_${source}_$corner.txt w]
 foreach clock [all_clocks] {
   lassign [flow_clock_sinks [get_name $clock]] registers macros
-  if {![llength $macros]} continue
   set own {}
   foreach pin $registers {
     lappend own [lindex [dict get [flow_sink_latency $pin] $corner] 0]
@@ -55,6 +54,10 @@ foreach clock [all_clocks] {
   set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
   set arrivals {}
   puts $output [format "%-48s %9s %9s %9s %10s %10s" "macro clock pin ([get_name $clock] at $corner)" arrival late "vs mean" "$side slack" "gate enable"]
+  set macros [lmap pin $macros {
+    expr {[flow_matches_any [get_property [get_cells -of_objects $pin] ref_name] $::env(CTS_MACRO_SINKS)] ? $pin : [continue]}
+  }]
+  if {![llength $macros]} continue
   foreach pin [lsort -dictionary -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $macros] {
     lassign [dict get [flow_sink_latency $pin] $corner] middle late
     lappend arrivals $middle

@@ -335,3 +335,113 @@ On the fix (F5 with P16): the reach check (80 pins in func, worst setup +133.1 p
 The hand-off in build/handoff holds every view of both levels, the top's from the fixed database F5 and the partition's from P16, with the macro table; its MANIFEST's first line reads ``commit 669c421524f0b85cc711a090b9420e152342b69b``.
 Its top spare table, etm_top.spares.csv, lists 369 spares and marks the 11 used ones with their nets.
 The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation were not repeated for 1.2.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures come from this run: the partition's from P16, the top's from the fixed top F5 with the partitions of P16.
+Bench figures come from the bench that F5's sign-off repeats on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - From
+   * - Sign-off
+     - SIGNOFF PASS, plain and with ``--release``
+     - met: partition 29, 1.1's top 30 and the fixed top 31 passed, lock and record compared
+     - P16, T29 and F5 sign-off
+   * - The fix in metal alone
+     - no cell added, removed, moved or resized; only the fix's nets rerouted
+     - 0 cells changed, 30 nets rerouted (goal 30), ports, base layers, placement, clock tree, pins and outline equal to 1.1's
+     - F5 sign-off, frozen and goals
+   * - Routing and DRC of the fix
+     - no violation
+     - 0 violations, shorts and opens in 40,776 signal nets; DRC 0 violations on 174 windows (83,079 markers of the rules that stock blocks break, 83,014 on T29)
+     - F5 sign-off
+   * - Setup at SS
+     - no negative slack
+     - partition +11.7 ps, top +17.3 ps (1.1: +19.2 ps)
+     - P16 and F5 sign-off
+   * - Hold at FF, both modes
+     - no negative slack, and our own reserve of +5 ps
+     - partition +7.3 ps, top +9.7 ps (1.1: +9.8 ps)
+     - P16 and F5 sign-off
+   * - Flat timing across the hierarchy
+     - no negative slack at SS and FF, both modes, +5 ps of hold asked at FF
+     - func setup +12.1 ps at SS, hold +8.7 ps at FF in both modes
+     - F5 with P16, scripts/flat_timing.sh --hold-ps 5
+   * - Reach of the fix
+     - +5 ps of hold at FF on every load of a changed net
+     - 81 pins over both modes pass; in func hold at least +31.7 ps at FF and setup at least +133.1 ps at SS
+     - F5, make fix-reach
+   * - Unicast fabric input to scheduler-eligible
+     - at most 8 cycles
+     - 5
+     - F5 sign-off, bench ``+test=latency``
+   * - Grant to transmit output
+     - at most 7 cycles
+     - 4
+     - F5 sign-off, bench ``+test=latency``
+   * - Dequeue rate under sustained load
+     - 1.0 per cycle per partition
+     - 1.000
+     - F5 sign-off, bench ``+test=workload``
+   * - Clock insertion
+     - 350 ps in a partition, 595 ps from the pin
+     - 255.2 ps in the partition, 437.9 ps across the hierarchy, at SS
+     - P16 and F5, scripts/flat_timing.sh --clock-tree
+   * - Clock skew
+     - 80 ps per partition, 100 ps across
+     - 46.6 ps in the partition, 83.2 ps across the hierarchy, at SS
+     - P16 and F5, scripts/flat_timing.sh --clock-tree
+   * - Outline
+     - partition at most 11,700 um2, top at most 86,000 um2
+     - 11,622 um2 and 84,068 um2
+     - P16 and F5 sign-off
+   * - Channels between partitions
+     - at most 12 um, no cells
+     - 9.9 um, no cells
+     - F5, scripts/check_channels.py
+   * - Scan chains
+     - at most about 1,600 flops
+     - 1,493 flops (partition) and 1,589 (top), shift simulation through all 21 chains of the fixed top
+     - P16 and F5, scripts/check_floorplan.py and scripts/scan_shift_sim.py
+   * - SLVT share
+     - at most 32% of cells
+     - 3.4% with the four partitions
+     - P16 and F5, scripts/check_slvt_share.py
+   * - Static IR drop
+     - 1.0% partition, 2.0% top
+     - partition 0.602% (VDD) and 0.665% (VSS), top 1.938% and 1.930%
+     - P16 and F5 sign-off
+   * - Power
+     - none
+     - 32.4 mW a partition, 167.5 mW the block
+     - P16 and F5 sign-off
+   * - Spare cells
+     - used spares connected as listed, every other spare tied and dont-touch, a group within 25 um (partition) and 40 um (north band)
+     - top: 11 of 369 used with exactly their 31 listed pins, worst 31.5 um in the north band and 55.2 um in the south strip (at most 60); partition: 204 of 204 unused, worst 22.2 um
+     - F5 and P16, scripts/check_spares.py
+   * - Port registers around the mean arrival
+     - within 45 ps
+     - partition 26.9 ps, top 21.8 ps, at SS
+     - P16 and F5 sign-off
+   * - Partition utilization
+     - 54% after routing
+     - 54.6% with the spares (core 112.32 x 99.36 um)
+     - P16, scripts/check_floorplan.py
+   * - Partition size (estimate)
+     - 24,000 cells
+     - 31,758 cells at synthesis
+     - P16 sign-off
+   * - Top size (estimate)
+     - 17,000 cells of its own
+     - 27,533 cells at the patched RTL's synthesis (27,568 in 1.1)
+     - F5 and T29 sign-off
+   * - TX_SKID_DEPTH
+     - 2 to 6, planned 4
+     - 2
+     - runs/skid_depth.rst

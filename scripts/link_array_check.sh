@@ -40,25 +40,11 @@ mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("des
 checks=tests/cases/link_array/link_array_checks.sv
 [[ -f $checks ]] || fail "no assertions $checks"
 
-# CLOCK GATE MODEL
-# From the cell's Liberty statetable: the enable latch is open while CLK is low.
-cat > "$work/icg_model.sv" <<'MODEL'
-`timescale 1ns/1ps
-module ICGx1_ASAP7_75t_L (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
-  logic enable_latch;
-
-  always_latch
-    if (!CLK)
-      enable_latch = ENA | SE;
-
-  assign GCLK = CLK & enable_latch;
-endmodule
-MODEL
 
 # BUILD
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j "$jobs" --Mdir "$work/obj" --top-module etm_tb -o bench \
-  "${files[@]}" models/fakeregfile_64x64.sv models/fakeram_256x64.sv "$work/icg_model.sv" "${bench[@]}" "$checks" \
+  "${files[@]}" models/fakeregfile_64x64.sv models/fakeram_256x64.sv scripts/icg_model.sv "${bench[@]}" "$checks" \
   > "$work/build.log" 2>&1 || { grep -m 10 "%Error" "$work/build.log"; fail "verilator failed, see $work/build.log"; }
 
 # RUNS

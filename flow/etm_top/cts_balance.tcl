@@ -14,7 +14,10 @@
 # on its own wires.
 set partition_latency $::env(CTS_PARTITION_LATENCY)
 set balance_corner $::env(CTS_BALANCE_CORNER)
-set delay_masters {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# SLVT delay buffers only. The chains are set at FF, and LVT ones stretch
+# more at SS, which put the top's registers up to 20 ps after the
+# partition's there and cost the tx_ready inputs their setup at SS.
+set delay_masters {BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 proc tree_sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -21,8 +21,13 @@ export FLOOR_MARGIN := 1.08
 # Each tx_ port has a buffer of the top's own in a strip below the partitions.
 # The partition's budget leaves 50 ps for an output buffer into the 10 fF
 # port load, which a BUFx2 takes nearly all of, and 35 ps for tx_ready.
+# The tx_ready paths end inside the partition behind its own hold buffers, and
+# at SS the top's registers stand about 20 ps after the partition's, so on
+# run T30 the LVT BUFx2 (31 ps into the 3.6 fF pin) left -3.3 ps of setup at
+# global route with 21.4 ps of hold at FF. SLVT gives 25 ps at SS for 1.8 ps
+# less at FF.
 export FLOOR_TX_OUTPUT_BUFFER := BUFx4_ASAP7_75t_L
-export FLOOR_TX_INPUT_BUFFER := BUFx2_ASAP7_75t_L
+export FLOOR_TX_INPUT_BUFFER := BUFx2_ASAP7_75t_SL
 export FLOOR_TX_SPARE_ROWS := 2
 export FLOOR_HALO := 2
 export FLOOR_ROW_MIN := 14
