@@ -87,9 +87,10 @@ SIGNOFF_JOBS := 7
 flat_inputs := --top $(top_final).odb --partition $(part_final).odb --top-spef $(top_final).spef --partition-spef $(part_final).spef
 
 # One command for each of the project's checks. A new check adds its name to
-# PROJECT_CHECKS and its command as check_NAME.
+# PROJECT_CHECKS and its command as check_NAME. The last two read the
+# hand-off, which `make handoff` writes first.
 PROJECT_CHECKS := floorplan_partition floorplan_top withdrawn_macro scan_shift_partition scan_shift_top four_state \
-  link_array flat_timing clock_tree slvt_share channels spares_partition spares_top
+  link_array flat_timing clock_tree slvt_share channels spares_partition spares_top handoff_sdc scan_chains
 check_floorplan_partition := openroad -python -no_splash -exit scripts/check_floorplan.py $(part_final).odb --stage routed
 check_floorplan_top := openroad -python -no_splash -exit scripts/check_floorplan.py $(top_final).odb --stage routed
 check_withdrawn_macro := python3 scripts/check_withdrawn_macro.py build/$(PART) build/$(TOP)
@@ -103,6 +104,8 @@ check_slvt_share := python3 scripts/check_slvt_share.py $(part_final).odb $(top_
 check_channels := python3 scripts/check_channels.py $(top_final).odb
 check_spares_partition := openroad -python -no_splash -exit scripts/check_spares.py $(part_final).odb --level $(PART) --stage routed
 check_spares_top := openroad -python -no_splash -exit scripts/check_spares.py $(top_final).odb --level $(TOP) --stage routed
+check_handoff_sdc := scripts/check_handoff_sdc.sh --level $(PART) --level $(TOP)
+check_scan_chains := python3 scripts/check_scan_chains.py $(PART) $(TOP)
 
 # The top's supply is fed at its bumps. Their feed points follow the M9
 # mesh of the top's layout, so `make bump-sources` writes them into the
@@ -133,7 +136,7 @@ record: layouts
 
 # flow/signoff_runs.sh starts each level's runs as soon as its layout is
 # built: the partition's beside the top's flow, the top's beside the
-# project's checks and the hand-off.
+# hand-off and then the project's checks.
 signoff release:
 	SIGNOFF_JOBS=$(SIGNOFF_JOBS) flow/signoff_runs.sh $@
 
@@ -349,7 +352,7 @@ signoff_spefs := $(foreach corner,$(HANDOFF_CORNERS),$(signoff_parasitics)/paras
 stage-handoff: $(addprefix $(H)/$(LEVEL),.gds .def .v .sim.v .scan_chains .spares.csv .lef) \
   $(foreach corner,$(ABSTRACT_CORNERS),$(H)/$(LEVEL)_$(corner).lib) \
   $(foreach corner,$(HANDOFF_CORNERS),$(H)/$(LEVEL)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(H)/$(LEVEL).$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(KIT_CORNERS),$(H)/$(LEVEL).$(mode).$(corner).sdc))
 
 $(H):
 	mkdir -p $@
@@ -372,7 +375,12 @@ $(H)/$(LEVEL).v $(H)/$(LEVEL).sim.v $(H)/$(LEVEL).scan_chains &: $(B)/final.odb 
 $(H)/$(LEVEL).spares.csv: $(B)/final.odb scripts/spare_table.py scripts/check_spares.py | $(H)
 	openroad -python -no_splash -exit scripts/spare_table.py $< $@ --level $(LEVEL)
 
-$(H)/$(LEVEL).%.sdc: constraints/$(LEVEL).%.sdc $(B)/final.odb $(signoff_spefs) flow/handoff_sdc.tcl $(sdc_includes) $(LEVEL_LIBS) | $(H)
-	HANDOFF_MODE=$* SIGNOFF_RUN=$(signoff_parasitics) $(OPENROAD) -log $(B)/logs/handoff_$*.log flow/handoff_sdc.tcl
+# One SDC for each mode and corner, each from a session with only that corner loaded.
+define handoff_sdc
+$(H)/$(LEVEL).%.$(1).sdc: constraints/$(LEVEL).%.sdc $(B)/final.odb $(signoff_parasitics)/parasitics/$(1).spef flow/handoff_sdc.tcl flow/gate_libs.tcl \
+  $(sdc_includes) $(filter %_$(1).lib,$(LEVEL_LIBS)) | $(H)
+	HANDOFF_MODE=$$* HANDOFF_CORNER=$(1) SIGNOFF_RUN=$(signoff_parasitics) $$(OPENROAD) -log $(B)/logs/handoff_$$*_$(1).log flow/handoff_sdc.tcl
+endef
+$(foreach corner,$(KIT_CORNERS),$(eval $(call handoff_sdc,$(corner))))
 
 endif

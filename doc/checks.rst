@@ -2,7 +2,7 @@ Crombec-ETM project checks
 ==========================
 
 The signoff command checks timing, power, layout and the testbench at each level.
-The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, and the spare cells against their plan.
+The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, the spare cells against their plan, and the hand-off's SDCs and scan chain lists against the committed constraints and the simulated chains.
 They take their inputs as arguments, so that the same commands run on placed databases while the flow is built up and on the final netlists, SPEF and databases.
 
 Every script exits 0 when its target holds and 1 when it is missed.
@@ -49,6 +49,18 @@ Work files go to build/checks.
      - every planned spare at its site, tied, dont-touch and, for flops, on its clock and chain, and every logic cell near a group
      - placed or routed database of a level
      - seconds
+   * - scripts/check_handoff_sdc.sh with scripts/check_handoff_sdc.tcl
+     - each hand-off SDC (LEVEL.MODE.CORNER.sdc) times as the committed SDC of its mode at its corner, each in a session with that corner alone.
+       Worst setup and hold slack, TNS, failing endpoints, the worst slack of each clock and the slack of each port must agree within 0.01 ps.
+       Any figure further apart fails the check and is listed, and so does an SDC in the hand-off that belongs to no mode and corner of the level.
+       The kit's clock gates are read without the condition that drops their rising edge while scan_en is held at 1, as sign-off reads them.
+     - final database, hand-off SPEF and SDC of each level
+     - 8 min
+   * - scripts/check_scan_chains.py
+     - each chain of the hand-off's list (LEVEL.scan_chains) has the scan ports, length and inversions that the scan shift simulation traces in the level's final database, and shifts there.
+       A chain missing on either side, a field that differs or a chain that does not shift fails the check.
+     - final database and hand-off chain list of each level
+     - 0.5 min (partition), 5 min (top)
 
 Scan shift simulation
 ---------------------
@@ -154,6 +166,8 @@ Flat timing
 OpenSTA reads the top's netlist with the four partition instances linked to the partition's netlist, the top's SPEF and the partition's SPEF once for each instance (``read_spef -path u_partN``), and the mode's SDC (constraints/etm_top.func.sdc or etm_top.shift.sdc).
 Each corner runs in a session of its own, as in sign-off, with the cell libraries of every flavour that the netlists use at that corner and the SRAMs' one typical view.
 With both corners in one session, the fast corner took the slow corner's pin capacitances and the port budgets took one reference register for both, which moved hold by up to 1.6 ps against one corner alone on P8 and T20.
+The kit's clock gates put the condition (ENA) + (!ENA * SE) on a falling CLK to GCLK arc, and with scan_en held at 1 OpenSTA then disables the gate's rising arc, which left 17,238 of the 30,290 registers on release 1.2's flat top without a rising clock in shift.
+Each library with a clock gate is therefore read from a copy without that condition (flow/gate_libs.tcl), as sign-off reads it, and the check cannot run when a gate lacks that exact condition.
 The script reports the worst setup and hold slack for each mode at SS and FF and writes the worst paths to build/checks/flat_timing.
 It fails on negative slack, on a corner without a constrained path, and on any net whose driver is not fully annotated.
 A driver without a load gets no parasitics and is only counted.

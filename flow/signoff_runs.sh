@@ -3,9 +3,10 @@
 #
 # Each level's runs start as soon as its layout is built, so that they
 # overlap the next step: the partition's beside the top's flow, the top's
-# beside the project's checks and the hand-off. The top's levels check
-# reads the partition's run, so the top's runs start after the partition's
-# end. Every step runs; the script fails if any does.
+# beside the hand-off and the project's checks, two of which read the
+# hand-off. The top's levels check reads the partition's run, so the top's
+# runs start after the partition's end. Every step runs; the script fails if
+# any does.
 set -uo pipefail
 mode=$1
 case $mode in
@@ -55,10 +56,10 @@ finish etm_partition
 
 $make bump-check || exit 1
 start etm_top
-step "project checks"
-$make checks || status=1
 step "hand-off"
 $make handoff || status=1
+step "project checks"
+$make checks || status=1
 finish etm_top
 step "end, status $status"
 exit $status

@@ -1,18 +1,4 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "FAIL the check can't run: $name is not set"
-    exit 2
-  }
-  return $::env($name)
-}
-
-proc need_file {path} {
-  if {![file readable $path]} {
-    puts "FAIL the check can't run: $path is missing"
-    exit 2
-  }
-  return $path
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 # OpenSTA's messages go to a string for the caller to judge, and an error
 # stops the check.
@@ -30,11 +16,14 @@ proc quiet {script} {
 
 # LIBRARIES
 # The flavours and SRAMs that the netlists use, with one scene for each
-# corner. The SRAMs have one typical view, which every scene shares.
+# corner. The SRAMs have one typical view, which every scene shares. The
+# kit's clock gates are read as sign-off reads them (flow/gate_libs.tcl),
+# or shift would leave every register behind a gate unclocked.
 proc flat_libraries {netlists corners} {
   set ::env(KIT_WITHDRAWN) [setting KIT_WITHDRAWN]
   set ::env(KIT_DIR) [setting KIT_DIR]
   source flow/kit.tcl
+  source flow/gate_libs.tcl
   set text ""
   foreach path $netlists {
     set file [open $path]
@@ -56,7 +45,11 @@ proc flat_libraries {netlists corners} {
   puts "flavours $flavours, macros $macros"
   foreach corner $corners {
     set ::libs($corner) {}
-    foreach lib [kit_cell_libs $corner $flavours] {
+    if {[catch {gate_libs [kit_cell_libs $corner $flavours] [setting FLAT_WORK]/liberty} libs]} {
+      puts "FAIL the check can't run: $libs"
+      exit 2
+    }
+    foreach lib $libs {
       quiet {read_liberty $lib}
       lappend ::libs($corner) $lib
     }

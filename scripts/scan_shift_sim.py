@@ -377,9 +377,12 @@ def main():
     parser.add_argument("--partition-cell", default="etm_partition")
     parser.add_argument("--work", default=os.path.join(ROOT, "build/checks/scan_shift"))
     parser.add_argument("--timeout", type=int, default=900, help="seconds for the simulation")
+    parser.add_argument("--table", help="write each chain's ports, traced flops and inverters and shift result to this file")
     arguments = parser.parse_args()
 
     failed = False
+    if arguments.table and os.path.exists(arguments.table):
+        os.remove(arguments.table)
     try:
         work = os.path.abspath(os.path.join(arguments.work, os.path.splitext(os.path.basename(arguments.level))[0]))
         shutil.rmtree(work, ignore_errors=True)
@@ -433,6 +436,7 @@ def main():
         if len(observed) != cycles:
             raise CannotRun(f"the simulation wrote {len(observed)} of {cycles} cycles")
 
+        rows = []
         for position, bit in enumerate(order):
             flops, inverters = chains[bit]
             polarity = (flops + inverters) % 2
@@ -447,6 +451,10 @@ def main():
             else:
                 detail += f", pattern out after {lag} cycles"
             print(f"{'PASS' if ok else 'FAIL'} chain {bit}: {detail}")
+            rows.append(f"{bit}\tscan_in[{bit}]\tscan_out[{bit}]\t{flops}\t{inverters}\t{lag}\t{unknown}\t{'PASS' if ok else 'FAIL'}")
+        if arguments.table:
+            with open(arguments.table, "w") as output:
+                output.write("\n".join(["chain\tscan_in\tscan_out\tflops\tinverters\tlag\tunknown\tresult"] + rows) + "\n")
     except CannotRun as error:
         print(f"FAIL the check can't run: {error}")
         sys.exit(2)
