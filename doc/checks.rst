@@ -2,7 +2,7 @@ Crombec-ETM project checks
 ==========================
 
 The signoff command checks timing, power, layout and the testbench at each level.
-The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, the spare cells against their plan, and the hand-off's SDCs and scan chain lists against the committed constraints and the simulated chains.
+The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, the spare cells against their plan, the hand-off's SDCs and scan chain lists against the committed constraints and the simulated chains, and the SRAM clock edges and power split that the power targets rest on.
 They take their inputs as arguments, so that the same commands run on placed databases while the flow is built up and on the final netlists, SPEF and databases.
 
 Every script exits 0 when its target holds and 1 when it is missed.
@@ -56,6 +56,14 @@ Work files go to build/checks.
        The kit's clock gates are read without the condition that drops their rising edge while scan_en is held at 1, as sign-off reads them.
      - final database, hand-off SPEF and SDC of each level
      - 8 min
+   * - scripts/sram_clock_count.sh with scripts/sram_clock_count.sv
+     - the workload run passes, and every SRAM clock pin's rising edges are counted; prints the SRAMs' power that the counts predict
+     - RTL folder
+     - 40 s
+   * - scripts/power_breakdown.py
+     - sign-off's power of a level split by macro, cell class and RTL unit, adding up to its total within 0.005 mW
+     - a sign-off run folder and the final database that it read
+     - 5 s (partition), 25 s (top)
    * - scripts/check_scan_chains.py
      - each chain of the hand-off's list (LEVEL.scan_chains) has the scan ports, length and inversions that the scan shift simulation traces in the level's final database, and shifts there.
        A chain missing on either side, a field that differs or a chain that does not shift fails the check.
@@ -132,7 +140,7 @@ Link-array assertions
 
 The two mutants of the link array that sign-off leaves (see "Verification" in the specification) change only rows that no pop uses, and no port shows them.
 tests/cases/link_array/link_array_checks.sv states why as two assertions, link_read_live and link_write_dead, and binds them into etm_part_queue_table, so that each partition has its own copy.
-The script builds the top with the testbench of design.json and the assertions in Verilator (``--assert``), with a clock gate model written at run time as in the four-state simulation.
+The script builds the top with the testbench of design.json and the assertions in Verilator (``--assert``), with the clock gate model of scripts/icg_model.sv.
 It then runs the testbench's twelve runs, six at a time.
 Each run must end with BENCH PASS and no failed assertion.
 Each checker prints how many link reads a pop used and in how many cycles the write guard held without an admission, and the script fails when either sum is zero.
@@ -168,6 +176,7 @@ Each corner runs in a session of its own, as in sign-off, with the cell librarie
 With both corners in one session, the fast corner took the slow corner's pin capacitances and the port budgets took one reference register for both, which moved hold by up to 1.6 ps against one corner alone on P8 and T20.
 The kit's clock gates put the condition (ENA) + (!ENA * SE) on a falling CLK to GCLK arc, and with scan_en held at 1 OpenSTA then disables the gate's rising arc, which left 17,238 of the 30,290 registers on release 1.2's flat top without a rising clock in shift.
 Each library with a clock gate is therefore read from a copy without that condition (flow/gate_libs.tcl), as sign-off reads it, and the check cannot run when a gate lacks that exact condition.
+The check also fails when any register's clock pin gets no rising edge. A session of the same test on P17's partition in shift, with the kit's libraries read unchanged, found 3,116 of 5,973 registers unclocked, and none with the copies.
 The script reports the worst setup and hold slack for each mode at SS and FF and writes the worst paths to build/checks/flat_timing.
 It fails on negative slack, on a corner without a constrained path, and on any net whose driver is not fully annotated.
 A driver without a load gets no parasitics and is only counted.
@@ -217,6 +226,7 @@ Asked +20 ps on 1.1's top (T27's rebuild), whose hold at FF is +8.7 ps, the chec
 Reach of the metal-only fix
 ---------------------------
 
+This check served release 1.2's fix and left main with the fix stage; it stands at commit 669c421.
 eco/mcast_floor/reach.tcl reads setup at SS and hold at FF, with sign-off's parasitics, on every load of every net whose pin list release 1.2's fix changes, on 1.1's top and on the fixed top, in both modes (``make fix-reach``).
 eco/mcast_floor/reach_table.py fails when a pin misses setup or keeps less than ``--hold-ps`` of hold at FF on the fix, when a pin timed on 1.1 is on no timed path on the fix, and when a table is missing or holds an unparsed line.
 A pin that 1.1 does not time in that mode either, or that drives nothing after the fix, is listed and not judged.

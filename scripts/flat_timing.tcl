@@ -175,6 +175,27 @@ if {!$estimate} {
 
 set hold_reserve [expr {[info exists ::env(FLAT_HOLD_PS)] ? $::env(FLAT_HOLD_PS) : 0.0}]
 set failed 0
+
+# CLOCKED REGISTERS
+# A register whose clock pin sees no rising edge is left untimed, and the
+# worst slacks below would pass without it.
+if {!$estimate} {
+  set registers 0
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    incr registers
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  if {[llength $unclocked]} {
+    puts "FAIL $mode: [llength $unclocked] of $registers registers get no rising clock edge, first [lindex $unclocked 0]"
+    incr failed
+  } else {
+    puts "PASS $mode: every one of $registers registers gets a rising clock edge"
+  }
+}
 if {$estimate} {
   puts "ESTIMATE: placement parasitics and ideal clocks, not extracted SPEF"
 }
