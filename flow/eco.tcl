@@ -184,5 +184,166 @@ proc eco_slew_swaps {} {
     [llength $pins] $swapped [llength [eco_slew_pins]]]
 }
 
+# HOLD RESERVE
+# Routing took up to 18 ps of hold at FF from the global route's estimate on
+# the top (T31), on paths that hold repair had left above its margin, and
+# left two of them under the +5 ps that metal-only fixes need. Each path
+# under FINAL_ECO_HOLD_MARGIN at FF gets slower cells by Vt alone, so that no
+# wire changes: its SLVT data cells go to LVT, the tx_ port buffers among
+# them, while their setup slack stays above FINAL_ECO_SETUP_MARGIN. A path
+# without such a cell, a spare flop's QN into the next scan input, instead
+# takes an LVT leaf buffer on its launch clock and the nearest LVT cell of
+# its capture clock's last three in SLVT. A round that leaves worse hold or setup than
+# before is undone.
+proc eco_vt_twin {inst vt} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || ![regexp {^(.*)_ASAP7_75t_(L|SL)$} [$master getName] -> base from]} {
+    return ""
+  }
+  if {$from eq $vt} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  if {[eco_outline $master] ne [eco_outline $twin]} {
+    error "eco: [$master getName] and [$twin getName] differ in outline or pins"
+  }
+  return $twin
+}
+
+proc eco_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq ""} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The clock buffers and gates that lead to a register's clock pin, up to
+# three, nearest first.
+proc eco_clock_drivers {inst} {
+  set drivers {}
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [llength $drivers] < 3} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach peer [$net getITerms] {
+      if {[$peer isOutputSignal]} {
+        set driver [$peer getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend drivers $driver
+    set iterm [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  }
+  return $drivers
+}
+
+proc eco_hold_swaps {} {
+  global block
+  set margin $::env(FINAL_ECO_HOLD_MARGIN)
+  set swapped 0
+  for {set round 1} {$round <= 5 && [eco_worst min] < $margin} {incr round} {
+    set hold_before [eco_worst min]
+    set setup_before [eco_worst max]
+    # The paths are read in full before any other query, which would free
+    # them.
+    set on_paths {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack] {
+      set path [$path_end path]
+      if {$path eq "NULL"} continue
+      # The path's pins include its launch clock, which is left out here.
+      set cells {}
+      set launch ""
+      set capture ""
+      foreach pin [$path pins] {
+        if {$pin eq "NULL" || [$pin is_top_level_port] || [sta::is_clock $pin]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst eq "NULL" || $inst eq ""} continue
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          if {[get_property $pin direction] eq "output"} {
+            set launch $inst
+          } else {
+            set capture $inst
+          }
+        } elseif {[lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+      }
+      lappend on_paths [list $cells $launch $capture]
+    }
+    set swaps {}
+    foreach entry $on_paths {
+      lassign $entry cells launch capture
+      set slower {}
+      foreach inst $cells {
+        set twin [eco_vt_twin $inst L]
+        if {$twin ne "" && [eco_setup_slack $inst] > $::env(FINAL_ECO_SETUP_MARGIN)} {
+          lappend slower [list $inst $twin]
+        }
+      }
+      if {![llength $slower] && $launch ne "" && $capture ne ""} {
+        set leaf [lindex [eco_clock_drivers $launch] 0]
+        if {$leaf ne ""} {
+          set twin [eco_vt_twin $leaf L]
+          if {$twin ne ""} {
+            lappend slower [list $leaf $twin]
+          }
+        }
+        foreach driver [eco_clock_drivers $capture] {
+          set twin [eco_vt_twin $driver SL]
+          if {$twin ne ""} {
+            lappend slower [list $driver $twin]
+            break
+          }
+        }
+      }
+      puts "eco: hold path to [expr {$capture eq "" ? "a port" : [$capture getName]}] through [llength $cells] cells takes [lmap pair $slower {[lindex $pair 0] getName}]"
+      foreach pair $slower {
+        dict set swaps [[lindex $pair 0] getName] $pair
+      }
+    }
+    if {![dict size $swaps]} break
+    set undo {}
+    dict for {name pair} $swaps {
+      lassign $pair inst twin
+      set touch [$inst isDoNotTouch]
+      lappend undo [list $inst [$inst getMaster] $touch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
+      $inst setDoNotTouch $touch
+    }
+    set hold [eco_worst min]
+    set setup [eco_worst max]
+    if {$hold <= $hold_before || $setup < min($setup_before, $::env(FINAL_ECO_SETUP_MARGIN))} {
+      foreach entry $undo {
+        lassign $entry inst master touch
+        $inst setDoNotTouch 0
+        $inst swapMaster $master
+        $inst setDoNotTouch $touch
+      }
+      puts [format "eco: hold round %d undone, it gave hold %.1f ps and setup %.1f ps" $round $hold $setup]
+      break
+    }
+    incr swapped [dict size $swaps]
+    puts [format "eco: hold round %d, %d cells swapped: [join [dict keys $swaps] {, }]; hold WNS %.1f ps at FF, setup WNS %.1f ps at SS" \
+      $round [dict size $swaps] $hold $setup]
+  }
+  puts [format "eco: %d cells swapped for hold; setup WNS %.1f ps at SS, hold WNS %.1f ps at FF" $swapped [eco_worst max] [eco_worst min]]
+}
+
 eco_setup_swaps
 eco_slew_swaps
+if {$::env(FINAL_ECO_HOLD_MARGIN) ne ""} {
+  eco_hold_swaps
+}

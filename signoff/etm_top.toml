@@ -55,8 +55,8 @@ reason = "outside reset pins, each sampled by a two-stage synchronizer in its ow
 # the registers' outputs are QN nets, so the entries name the registers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tod.counter[15]_reg", "u_tod.gray[*]_reg"]
-reason = "Gray-coded time of day, of which one bit changes a tick; gray[15] also serves as counter[15], which has the same next state"
+from = ["u_tod.gray[*]_reg"]
+reason = "Gray-coded time of day, of which one bit changes a tick; gray[15] and counter[15] have the same next state, and synthesis keeps one register of the two under the name gray[15] (release 1.3) or counter[15] (1.2)"
 
 [[crossing]]
 scheme = "reset"

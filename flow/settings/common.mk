@@ -85,6 +85,9 @@ export GRT_DIODE :=
 # in hand, and the drivers of pins over the slew limit too. A cell with less
 # hold slack than this at its outputs keeps its Vt.
 export FINAL_ECO_SETUP_MARGIN := 10
+# A level that sets FINAL_ECO_HOLD_MARGIN also slows its paths under that
+# hold slack at FF by Vt swaps (flow/eco.tcl).
+export FINAL_ECO_HOLD_MARGIN :=
 
 # FILL AND LAYOUT
 # The kit ships no layout of its SRAMs, which stay empty cells in the GDS.

@@ -97,6 +97,12 @@ export REPAIR_HOLD_BUFFER_PERCENT := 25
 export GRT_SETUP_MARGIN := 40
 export REPAIR_HOLD_MARGIN := 20
 
+# On T31 routing left hold at FF 13 to 18 ps under the global route's
+# estimate on two paths, +3.5 ps from a spare flop's QN into the next scan
+# input and +4.7 ps on tx_ready[9], under the +5 ps reserve. The final stage
+# slows such paths by Vt swaps until they keep 6 ps.
+export FINAL_ECO_HOLD_MARGIN := 6
+
 # T18's routed wires left four pins over Liberty's 320 ps slew limit at SS,
 # the worst a scan input at 378 ps, 18% over, all within the 10% margin at
 # global route. The top repairs slew with 25% in hand.
