@@ -22,10 +22,10 @@ etm_top,core_area_um2,82626.6
 etm_top,die_area_um2,84068.3
 etm_top,excepted_endpoints,76
 etm_top,exceptions,12
-etm_top,hold_slack_ns,0.003481
+etm_top,hold_slack_ns,0.00595
 etm_top,max_delays_ns,1.111
 etm_top,period_ns,1.111
-etm_top,power_mw,76.8318
+etm_top,power_mw,76.8302
 etm_top,setup_slack_ns,0.018682
 etm_top,synth_cells,27578
 etm_top,timed_endpoints,29631
