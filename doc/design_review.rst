@@ -240,6 +240,42 @@ The plan of the fix was read against the requirements, the specification and the
      - The floor is stated on bits 8:0, and the bench's floor case writes 512.
      - the bench's floor case and its mutants
 
+Power recovery for release 1.3
+------------------------------
+
+Release 1.3 takes a third off the power of both levels on the bench's workload, with 1.2's function and testbench ("Crombec-ETM specification", section "Power").
+The change was read against the requirements, the specification, the kit's SRAM Liberty, the RTL, the bench's workload and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R34
+     - fakeregfile_64x64 charges 1.345 pJ on each edge of rclk and wclk, both on the free clock, which is 4.84 mW a macro at 900 MHz and 6.17 mW with leakage and the 1.2 mW allowance. A partition is then 24.7 mW of SRAM and 7.7 mW of cells, so a third off the partition from its cells alone would take more than all of them. No earlier lever touched a macro pin.
+     - serious
+     - Each SRAM clock pin gets its own gate, enabled from registers: the write side from the input register's valid and the prefetched slot's bank, the read side from the grant and the registered head slot. The gated pins keep 1.2's arrival, and the power targets follow from this lever.
+     - the power breakdown of 1.2 before any change, sign-off's power at both levels, hold at FF on the macro inputs
+   * - R35
+     - The workload sends unicast only, so the walker, the replication queue, the group tables and the staging are idle, and most of their registers already sit behind gates. The deficits (544 flip-flops a partition) are the largest ungated group and draw under 1 mW. The top's six SRAMs, always clocked, are most of its power.
+     - serious
+     - The top's six SRAM clocks are gated as in R34. Other levers are taken only as the measured breakdown ranks them, and the documents say that the figure rests on a unicast workload and on the kit's SRAM model.
+     - sign-off's power at the top, the breakdown record
+   * - R36
+     - A unit gate over counters of returns loses returns. A walk sends copies to port 5, the walker goes idle and its gate shuts, the admission event arrives and in_flight for port 5 never falls. Once it reaches the threshold of 22, no entry with a copy for port 5 issues until core reset.
+     - minor
+     - Counters of returns stay on the free clock.
+     - the locked bench's multicast, credit and random runs
+   * - R37
+     - CI's step for the fix's bench applied floor.patch to copies of rtl/ and tb/ that already hold its hunks, so patch refuses it on every landing once the floor is on main.
+     - minor
+     - The fix stage leaves main's make with its CI step, its record rows and its place in make record and make release. Release 1.2 builds from its commit.
+     - CI on the first landing of 1.3
+
 Runs that cover R8 to R12
 -------------------------
 
@@ -328,3 +364,29 @@ Release 1.2's release run of commit 669c421 (P16, T29 and F5) built the fix agai
    * - R33
      - the bench's threshold_floor case, F1's and F4's equivalence check
      - Met. The case writes 0, 1, 2, 3, 4, 512 and 258, and seven mutants of the floor logic made by hand (among them a compare that drops bit 8) fail it; the random mutant draw did not land in the floor. Equivalence of F1 and of F4 with the patched RTL's synthesis passes.
+
+Runs that cover R34 to R37
+--------------------------
+
+These rows rest on the working builds of release 1.3, partition P17 and top T31, in one build folder, and on the breakdown of 1.2's release run (runs/power_breakdown_r12.rst and runs/power_recovery.rst).
+1.3's release run has not been made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - ID
+     - Run
+     - Result
+   * - R34
+     - the breakdown of 1.2, P17's sign-off with --record, make part-macro_clock on P16 and P17
+     - Met in the partition. The SRAM clock pins drew 19.35 of 1.2's 32.42 mW and draw 0.95 mW in P17, which measures 13.89 mW against the goal of 21.6 mW and the 14.0 mW that the RTL edge count predicted. The gated pins arrive 145.8 to 156.6 ps at FF against 144.2 to 153.9 ps in 1.2, the macro inputs keep at least +9.5 ps of hold at FF (+8.7 ps in 1.2), and the gate enables at least +343 ps of setup at SS and +77 ps of hold at FF.
+   * - R35
+     - T31's sign-off with --record
+     - Met at the top. T31 measures 76.83 mW against the goal of 111.6 mW (167.49 mW in 1.2): the top's six SRAMs draw 14.94 mW, as the edge count predicted, and its own cells 6.32 mW. The figure rests on the unicast workload and the kit's SRAM model, as the specification says.
+   * - R36
+     - the locked bench's multicast, credit and random runs at both levels
+     - Met. No counter of returns moved behind a gate, and all twelve runs pass at both levels.
+   * - R37
+     - the CI script on a clean clone
+     - Met. The fix stage, its configuration and its CI step are gone from main; a dry run of the CI script on a clean clone passed 11 of 11 steps in about 14 minutes.

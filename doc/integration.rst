@@ -42,10 +42,10 @@ build/handoff/MANIFEST gives the commit that the views were built from and the c
      - yes
      - final layout
    * - constraints
-     - LEVEL.func.sdc, LEVEL.shift.sdc
+     - LEVEL.MODE.CORNER.sdc (func and shift, SS and FF)
      - yes
      - yes
-     - the sign-off SDC of each mode as read on the final layout, with budgets and reference registers written out
+     - the sign-off SDC of each mode as read on the final layout with only that corner loaded, with budgets and reference registers written out, since the register nearest the mean arrival differs by corner
    * - abstract LEF
      - LEVEL.lef
      - yes
@@ -181,6 +181,10 @@ The chip tree must tap it level with the neighbouring ingress pipeline and egres
      - at most 56 ps
      - 45 ps
      - within 9.9 ps (partition) and 14.8 ps (top), sign-off at SS, TT and FF
+
+From release 1.3 every SRAM clock pin sits behind a clock gate of its own, an ICGx5_ASAP7_75t_SL beside the pin, fed from the tree at the depth of the nearest registers' leaf, so the SRAMs arrive with the registers around them as in 1.2.
+The gates have scan_en on their test enable, so every SRAM is clocked in shift mode.
+The partition's views carry write_timing_model's clock tree arcs as written: 180.5 to 234.1 ps at SS and 119.7 to 154.7 ps at FF from the clock pin to the first and last register (P17), against 175.8 to 228.9 ps and 116.3 to 152.9 ps in 1.2 (P16).
 
 tod_clk (3.2 ns) enters on the west edge and drives only the time-of-day counter and its Gray register.
 It is asynchronous to clk, and its insertion delay does not need to match the neighbours.

@@ -59,6 +59,39 @@ We write these models because the kit's Verilog model of fakeregfile_64x64 has a
      - 5
      - group head banks (by group[9:8]), chain table
 
+Each wrapper drives each clock pin of its macro through an etm_clock_gate of its own, with scan_en on the test enable.
+The kit's SRAM models charge their clock energy on every edge, whatever the enables, so a port that is neither read nor written gets no edge.
+A port without an edge holds its contents and its output, as it does with its enable low.
+The gate's enable is a superset of the port's enable that comes from registers, because the gate sits earlier in the tree than the macro pin and needs its enable sooner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro port
+     - Clock enable
+     - Port enable
+   * - store bank b, write
+     - input register valid and the prefetched slot in bank b
+     - admission to a slot of bank b
+   * - store bank b, read
+     - pop of a head slot in bank b (grant register and registered head)
+     - the same
+   * - replication queue, write
+     - multicast descriptor at the fabric receiver's head
+     - that descriptor accepted (room)
+   * - replication queue, read
+     - unread descriptors in the queue
+     - read of the next descriptor
+   * - group head bank b
+     - initialisation, a waiting head request for bank b, or a table access to bank b
+     - the same, with the head request issued
+   * - chain table
+     - a chain return, a stalled walk, a waiting start or a table access
+     - chain read issued, or a table access
+
+The admission loop (select the queue, take the prefetched slot, write) ends on the bank's write enable and never on a gate.
+The gated pins are balanced to the arrival that the SRAM clock pins had before they were gated, so the macros' input hold needs no new buffers.
+
 The memory release withdraws the 1R1W 128x64 (fakeregfile_128x64), on which the 256-descriptor store was first planned as two macros.
 The flow removes it from the macro list that it reads from the installed kit, and scripts/check_withdrawn_macro.py fails when its name appears in any netlist, DEF, database or GDS.
 
@@ -119,6 +152,8 @@ A reset of one domain alone works as follows (the edges are given in "Crombec-ET
 Clock gates are ICGx*_ASAP7_75t cells behind etm_clock_gate, with scan_en on the test enable.
 We gate the skid entries, the link array in groups of rows, the staging FIFO entries, the configuration registers and the walker's pipeline when it is idle.
 Each gate's enable includes its domain's synchronized reset, so gated registers take their reset values.
+Every SRAM clock pin has a gate of its own, whose enable needs no reset term because the SRAMs hold no reset state (see "Levels and memories").
+The group head banks' gates stay open through reset and the initialisation that follows it, so the first row written after each reset reaches its macro.
 Credit counters and any other register that counts returns stay on the ungated clock, because a return can arrive after the gate has shut.
 
 The time of day is Gray-coded in tod_clk and crosses into clk through etm_sync, and the time-of-day reset state crosses on a separate synchronizer.
@@ -493,24 +528,52 @@ The top grid is fed at bumps on a 50 um pitch for each rail.
 In sign-off the sources are points along every M9 strap of the bump's net under each 16 um bump pad, not one point for each bump.
 A VDD and a VSS bump stand over the north macro cluster.
 
+Sign-off adds an allowance to each SRAM for the power that its Liberty leaves out, 1.2 mW for a fakeregfile_64x64 and 2.5 mW for a fakeram_256x64.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is sign-off's figure for each level: the final netlist with its extracted parasitics at TT, with the activity of the testbench's workload run (+test=workload) simulated on that netlist at the func period, plus the SRAM allowances.
+The top counts each partition at the power of the partition's own run.
+The figure is an estimate, because it rests on the kit's SRAM model, which charges 1.345 pJ on each edge of a clock pin whatever the enables, and on a workload that sends unicast traffic only, so multicast traffic is not measured.
+
+Release 1.3 draws at most 21.6 mW in a partition and 111.6 mW at the block, a third below release 1.2's 32.4 mW and 167.5 mW on the same workload and period.
+These are goals of the project's sign-off configurations, beside the specification's limits, and every other target of 1.2 stays met.
+In 1.2 every SRAM clock pin toggled on every cycle, 4.84 mW for a fakeregfile_64x64 (both pins) and 2.42 mW for a fakeram_256x64, so a partition drew 24.7 mW of SRAM and 7.7 mW of cells, and the top 31.4 mW of SRAM and 6.4 mW of its own cells.
+The gates of "Levels and memories" leave a pin an edge only on the cycles that its port may be used.
+
 .. list-table::
    :header-rows: 1
 
-   * - Macro
-     - Power (assumed)
-     - Count
-     - Total
-   * - fakeregfile_64x64
-     - 1.2 mW
-     - 4 per partition, 1 in the top
-     - 4.8 mW per partition, 1.2 mW in the top
-   * - fakeram_256x64
-     - 2.5 mW
-     - 5 in the top
-     - 12.5 mW
+   * - Share (mW)
+     - 1.2, partition
+     - 1.3 expected, partition
+     - 1.2, top's own
+     - 1.3 expected, top's own
+   * - SRAM clock pins
+     - 19.35
+     - 0.97
+     - 16.93
+     - 0.47
+   * - SRAM allowance and leakage
+     - 5.32
+     - 5.32
+     - 14.47
+     - 14.47
+   * - cells
+     - 7.74
+     - 7.74
+     - 6.41
+     - 6.41
+   * - level
+     - 32.42
+     - 14.0
+     - 167.49 (block)
+     - 77.3 (block)
 
-The north macro cluster of the top draws 1.2 + 5 x 2.5 = 13.7 mW.
-Cell power comes from the workload run of the testbench, which has not yet been run.
+The expected clock-pin figures count the edges of each pin in an RTL run of the workload (scripts/sram_clock_count.sh), and the cell figures are 1.2's (run record "Power breakdown of release 1.2").
+Counters of returns stay on the free clock, because a return can arrive after a unit's gate has shut.
+Further levers were ranked by that record and not taken, since the targets hold with margin: gates on the deficit registers (about 0.85 mW a partition), hold and repair buffers (under 0.05 mW a partition together) and Vt (under 0.1 mW).
 
 Threshold voltage
 -----------------
@@ -877,6 +940,8 @@ Project scripts cover the checks that the command does not make.
 - A four-state simulation in which no control output is unknown after reset (scripts/four_state_sim.sh).
 - The link-array assertions under the testbench's runs (scripts/link_array_check.sh).
 - No withdrawn macro (scripts/check_withdrawn_macro.py).
+- The hand-off's SDC of each mode and corner against the committed SDC (scripts/check_handoff_sdc.sh), and its scan chain files against the scan shift simulation (scripts/check_scan_chains.py).
+- The SRAM clock edges on the workload run (scripts/sram_clock_count.sh), which predicts the SRAMs' power before layout.
 
 CI runs the lock, design and bench checks, mutants, coverage from RTL freeze on, the flow through global placement of the partition, and the early check on each level.
 make signoff rebuilds every level from a clean checkout and runs the command and the scripts.
@@ -929,3 +994,6 @@ Results are kept in the table of targets of the README, with the run that made e
    * - withdrawn macro
      - absent from every netlist and layout
      - scripts/check_withdrawn_macro.py
+   * - power on the workload (from release 1.3)
+     - at most 21.6 mW a partition and 111.6 mW at the block
+     - signoff power and goals
