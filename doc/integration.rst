@@ -45,7 +45,7 @@ build/handoff/MANIFEST gives the commit that the views were built from and the c
      - LEVEL.MODE.CORNER.sdc (func and shift, SS and FF)
      - yes
      - yes
-     - the sign-off SDC of each mode as read on the final layout with only that corner loaded, with budgets and reference registers written out, since the register nearest the mean arrival differs by corner
+     - the sign-off SDC of each mode as read on the final layout with only that corner loaded, with budgets and reference registers written out, since the register nearest the mean arrival differs by corner. The shift files assume the kit's clock gates without their scan condition (section "Modes")
    * - abstract LEF
      - LEVEL.lef
      - yes
@@ -268,6 +268,11 @@ Modes
      - synchronized resets held inactive, every port at 50% of the period
 
 The sign-off SDC of each mode fixes scan_en and test_mode by case analysis, and the chip must hold them at these values.
+Shift leaves every register with scan data, so a core reset must follow shift before func traffic ("Crombec-ETM interface", section "Resets").
+
+Every ICGx* cell of the installed ASAP7 kit has a CLK to GCLK timing group with the condition (ENA) + (!ENA * SE).
+With scan_en at 1 by the shift SDC's case analysis, OpenSTA finds the condition true and drops the gate's rising arc, so every register and every SRAM clock pin behind a gate would be untimed in shift, and port budgets would move to another reference register.
+The hand-off's shift SDCs (LEVEL.shift.CORNER.sdc) were written, and are to be read, with the kit's Liberty edited to drop that one condition from each ICG cell, as flow/gate_libs.tcl does for the project's sign-off, hand-off writer and flat timing.
 There are 21 scan chains, numbered as in "Crombec-ETM interface", section "Top-level ports", and none is longer than about 1,600 flops.
 Chains do not mix clocks, so no lock-up latch is needed inside the block.
 
@@ -422,7 +427,7 @@ Hold at FF keeps the +5 ps reserve for metal-only fixes at both levels and acros
      - P14 and T27, scripts/flat_timing.sh --clock-tree
 
 The macro table, the clock table and the power figures earlier in this note come from 1.0's release run (P11 and T25).
-The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation are recorded for 1.0's hand-off only.
+The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation are project checks of ``make release``, recorded on 1.2's layouts (runs/handoff_checks.rst).
 
 Release 1.0
 ~~~~~~~~~~~
@@ -469,4 +474,3 @@ Open items
 - After routing, the four partition clock pins arrived within 10.9 ps of each other at SS on 1.0's T24, against 1.4 ps at global route, most of it in the trunk's routed wires to the east half. The flow was not changed for it, and no figure for 1.1 is recorded.
 - The top's DRC covers the windows that sign-off draws, 174 of its 867 in 1.0's release run (T25).
 - Timing and power of the SRAMs rest on typical-only views, so every figure that includes them is an estimate.
-- The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation are recorded for 1.0's hand-off only, not for 1.1's or 1.2's.

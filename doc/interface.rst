@@ -143,6 +143,9 @@ Each of the 16 ports has a token bucket of 16 bits in units of 1/256 descriptor.
 The time of day advances once per tod_clk cycle.
 For each tick the credit generator adds the port's rate to the bucket, saturating at the port's burst limit times 256.
 The ticks are taken from the synchronized time of day one at a time: when the synchronized value differs from the generator's reference, one tick is added and the reference advances by one, so a backlog of ticks is worked off at one per clk cycle.
+A tod_clk rising edge adds its tick to the buckets at the fifth clk edge after it, or at the sixth when the two edges nearly meet.
+A write to credit_burst cuts the bucket to the new limit at the edge after the write, whatever the tick.
+A credit chosen in the cycle after the write is still sized from the bucket before the cut, and the bucket is then left at the new limit less that credit, or at 0.
 
 For each port the generator also counts the credits outstanding, which are descriptors credited and not yet seen at admission.
 A credit word adds its count.
@@ -158,9 +161,10 @@ where u is 1 when an admission event of the port registered at edge n finds O(n)
 Using the fill of the cycle before is conservative, because the fill rises only together with an admission event of the same cycle, and that event lowers the outstanding credits by as much.
 
 A port is eligible for a credit when its bucket holds at least 256 and its headroom is at least 1.
-Among eligible ports one is chosen per cycle in round-robin order, starting after the port last served.
+Among eligible ports one is chosen per cycle in round-robin order, starting after the port last served, and at port 0 after a core reset.
 Its credit word carries count = min(bucket / 256, 15, headroom), and that many descriptors are taken from the bucket and added to the outstanding credits.
-No credit is sent in a cycle that carries a read response.
+When a tick and a credit meet at one edge, the tick's rate is added and held to the burst limit first, and the credit's count is taken off after.
+No credit is chosen in a cycle that carries a read response: no bucket is debited, no outstanding count rises, the round robin stays, and the next cycle chooses afresh.
 A credit chosen in the cycle after edge n is on crd_data after edge n + 1.
 
 While the fabric sends no unicast descriptor without a credit and fill_threshold is not written, the following holds for each port at every edge.
@@ -168,9 +172,12 @@ The credits sent, less the port's unicast descriptors that have reached admissio
 A testbench that sees only the top's pins can count the unicast descriptors transferred on the fabric link in place of those that reached admission, which makes the sum smaller, and check the same bound.
 
 mfc_xoff is a register.
-It is high when the replication level (accepted multicast descriptors whose walk has not ended) is at least its xoff threshold, or when any partition reports fewer free store slots than the store threshold.
-It follows those counts two cycles later.
-The fabric is expected to stop sending multicast descriptors while mfc_xoff is high.
+It is high when the replication level (accepted multicast descriptors whose walk has not ended) is at least the queue threshold, or when any partition's fill_free output is below xoff_free_threshold.
+It follows the replication level and the partitions' fill_free outputs two cycles later.
+The queue threshold is xoff_queue_threshold as written from 0 to 60, and 60 for every value from 61 to 127, which read back as written.
+The fabric is expected to keep to mfc_xoff: it presents no new multicast descriptor in the cycle after an edge at which it samples mfc_xoff high, and holds a word that it presents until the word is taken.
+Once the level reaches the queue threshold, such a fabric can still deliver four multicast descriptors, one waiting in the fabric receiver and three on the link, and the queue's 64 entries leave room for them.
+A multicast descriptor then never waits at the head of the fabric receiver for the replication queue, and unicast descriptors and configuration words behind it are not held.
 
 Multicast replication
 ---------------------
@@ -219,6 +226,7 @@ Unused bits of a register read as 0.
 
 Only one configuration access is in progress at a time.
 A configuration word is taken by the configuration unit when the previous access has finished, and later configuration words wait in the fabric skid.
+A write transferred on the fabric link at edge F, with no word ahead of it in the fabric receiver and no access in progress, changes a top register at edge F + 2 and a partition register at edge F + 3.
 A read returns exactly one read response on the credit bus, with the tag of its request, in the order of the requests.
 
 Table entries are 64 bits and are written as two halves.
@@ -266,7 +274,7 @@ Top registers
      - 6:0
      - 48
      - RW
-     - replication queue level that raises mfc_xoff
+     - replication queue level that raises mfc_xoff, with 61 to 127 acting as 60 (see "Credit generation")
    * - 0x0031
      - xoff_free_threshold
      - 8:0
@@ -394,7 +402,7 @@ Port is 0 to 3 within the partition and queue is {port, class}.
      - 13:0
      - 512
      - RW
-     - DWRR quantum, bytes
+     - DWRR quantum, bytes, 1 or more (0 is not allowed)
    * - 0x40 + port
      - drops
      - 31:0
@@ -546,11 +554,12 @@ Each has a signed deficit counter, which starts at 0.
 A DWRR class can be granted when its count is above zero and its deficit is not negative.
 When every backlogged DWRR class of the port has a negative deficit, each of them gains its quantum at the next edge at which the port is not granted.
 A class that has not been served since reset therefore goes without a refill cycle, and the latency of the first descriptor is the same as any other's.
-A grant is charged to the class's deficit with the descriptor's length two cycles after the grant.
-Among DWRR classes that can be granted the choice is round robin, starting after the class last granted.
+A grant is charged to the class's deficit with the descriptor's length two cycles after the grant, and only when the class was a DWRR class at the grant, whatever strict_mask holds at the charge.
+Among DWRR classes that can be granted the choice is round robin, starting after the DWRR class last granted.
 A class whose queue empties keeps its deficit.
 
 Among ports that have a queue that can be granted, the choice is round robin, starting after the port last granted.
+After a core reset the port round robin starts at port 0 and each port's DWRR round robin at class 0.
 
 A port has TX_SKID_DEPTH + 1 transmit credits (TX_SKID_DEPTH is 2).
 A grant takes one and a transfer on the port's tx link returns it one cycle later.
@@ -621,7 +630,7 @@ If rst_n is sampled high at edge 0 after a reset, the logic leaves reset at edge
 A core reset empties every queue, staging FIFO, skid and output register, and reloads every register's reset value.
 The time of day keeps running, and the credit generator takes the synchronized value four cycles after the logic leaves reset as its reference, so the ticks counted during reset give no credits.
 Descriptors dropped or in flight in the reset are gone, and no read response is sent for a read in progress.
-The outstanding credits of every port restart at 0, so the credits that the fabric holds are cancelled.
+The outstanding credits of every port restart at 0, so the credits that the fabric holds are cancelled, and every bucket is emptied.
 
 After a core reset the walker writes 0 (invalid) into every row of the four group head banks, one row of all four banks at each edge.
 If rst_n is sampled high at edge 0, row r is written at edge 3 + r, and the last at edge 258.
@@ -637,6 +646,7 @@ The jump of the time of day at its reset never counts as elapsed time.
 Nothing else changes: traffic, queues and configuration carry on.
 
 In scan shift, test_mode holds both synchronized resets inactive.
+Shift leaves every register with scan data, credit_rate, the round-robin pointers and the queue state among them, so a core reset must follow shift before func traffic.
 
 Where requests meet
 -------------------

@@ -194,6 +194,7 @@ An entry that fails this check waits, and every later multicast descriptor waits
 This is head-of-line blocking for multicast, and we accept it to keep the walker in order and small.
 While the walker waits, the replication queue fills and mfc_xoff rises.
 Unicast traffic is not held, since it has its own staging FIFOs, share and occupancy, provided that the fabric stops sending multicast descriptors while mfc_xoff is high.
+For that, the level that raises mfc_xoff is at most 60, so that the replication queue's 64 entries take the four descriptors that the fabric can still send before it sees mfc_xoff, whatever xoff_queue_threshold holds ("Crombec-ETM interface", section "Credit generation").
 In release 1.1 a multicast_threshold below 3 stops for good an entry that sends three copies to one port, so software keeps it at 3 or more.
 Release 1.2 stores 3 for every write whose bits 8:0 are below 3, as section "Multicast replication" of Crombec-ETM interface gives, so that the walker never stops on a written value.
 
@@ -366,6 +367,13 @@ A credit goes round in 5 cycles (4 from grant to transfer, 1 to return), so one 
 
 At every accepted depth, four backlogged ports reach one dequeue per cycle.
 At depths 2 and 3 a single backlogged port cannot, which is acceptable because one port's line rate is a fifth of a cycle.
+
+The table counts transmit credits alone, so it holds for strict classes, and its four-port column also holds on the bench's workload of 256-byte descriptors at the default quantum of 512 (sign-off's dequeue-rate figure, 1.000 per cycle).
+A DWRR port also loses a cycle to each refill, and a class charged more than its quantum needs one refill cycle per quantum ("Crombec-ETM interface", section "Scheduler").
+A port whose k backlogged DWRR classes are charged L bytes per grant at quantum Q therefore takes at most kQ / (kQ + L) descriptors per cycle.
+With all eight classes backlogged at quantum 512 this is 0.985 for 64-byte and 0.94 for 256-byte descriptors, and 0.2 for 16,383-byte descriptors, which leaves four such ports at 0.8 per cycle at most.
+These bounds follow from the refill rule and were not measured.
+Longer packets need far fewer descriptors per second, so the line rate is still met.
 
 Latency accounting
 ~~~~~~~~~~~~~~~~~~
@@ -823,7 +831,7 @@ It has twelve runs, which together must finish within 40 seconds.
    * - +test=counterexamples
      - each counterexample of the Murphi models, replayed from the ports
 
-Seven directed steps cover the credit gate, the multicast space check, the head initialisation, the head-change mark, a multicast_threshold below 3, the latest descriptor that the mark must count, and a deficit charge that meets a refill.
+Eight directed steps cover the credit gate, the multicast space check, the head initialisation, the head-change mark, a multicast_threshold below 3, the latest descriptor that the mark must count, a deficit charge that meets a refill, and an xoff_queue_threshold above what the replication queue can take.
 Each is part of the run named below, so that the testbench keeps to twelve runs, and each also runs alone with +test=NAME.
 Each fails on a design without its rule.
 
@@ -854,6 +862,9 @@ Each fails on a design without its rule.
    * - refill_charge
      - config
      - every port backlogged with 36 descriptors of one DWRR class in each of six rounds, with quanta of 64 to 255 and lengths of 256 to 1,023 bytes, so that most charges land in a refill cycle. Every partition is predicted, so a wrong sum of deficit, quantum and length shows as a grant at the wrong edge.
+   * - xoff_margin
+     - multicast
+     - a stopped port's multicast at xoff_queue_threshold 64 and 127 with the fabric keeping to mfc_xoff, so that the walker waits and the replication queue fills. 16 unicast descriptors for another partition and a register read behind the multicast must pass within 4,000 cycles.
 
 In release 1.2 the testbench, patched with the fix, runs the step threshold_floor in place of threshold_stop, in the run multicast.
 It writes 0, 1, 2, 3, 4, 512 and 258 to one port's multicast_threshold and reads back 3, 3, 3, 3, 4, 3 and 258.

@@ -58,8 +58,13 @@ module etm_credit_gen
   logic send_credit;
   logic [3:0] count [PORTS];
 
+  // Highest level that raises mfc_xoff in time. A fabric that keeps to mfc_xoff can still deliver one descriptor from
+  // the fabric receiver and three from the link after the level reaches it.
+  localparam int XOFF_QUEUE_LIMIT = REPLICATION_DEPTH - 4;
+
   logic queue_high;
   logic free_low;
+  logic [6:0] queue_threshold;  // xoff_queue_threshold, capped at XOFF_QUEUE_LIMIT
 
   // Room above 31 or below 0 gives the same headroom whatever a credit of up to 15 takes from it, so only five
   // bits go on to the subtraction of the count.
@@ -321,12 +326,15 @@ module etm_credit_gen
   end
 
   // MULTICAST FLOW CONTROL
+  // A written value above the limit acts as the limit and still reads back as written.
+  assign queue_threshold = (xoff_queue_threshold > XOFF_QUEUE_LIMIT[6:0]) ? XOFF_QUEUE_LIMIT[6:0] : xoff_queue_threshold;
+
   always_ff @(posedge clk) begin
     if (!logic_rst_n) begin
       queue_high <= 1'b0;
       free_low <= 1'b0;
     end else begin
-      queue_high <= (replication_level >= xoff_queue_threshold);
+      queue_high <= (replication_level >= queue_threshold);
       free_low <= 1'b0;
       for (int part = 0; part < PARTITIONS; part++) begin
         if (fill_free[9*part +: 9] < xoff_free_threshold) begin

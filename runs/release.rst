@@ -334,7 +334,7 @@ On the fix (F5 with P16): the reach check (80 pins in func, worst setup +133.1 p
 
 The hand-off in build/handoff holds every view of both levels, the top's from the fixed database F5 and the partition's from P16, with the macro table; its MANIFEST's first line reads ``commit 669c421524f0b85cc711a090b9420e152342b69b``.
 Its top spare table, etm_top.spares.csv, lists 369 spares and marks the 11 used ones with their nets.
-The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation were not repeated for 1.2.
+The read-back of the hand-off's SDC and the comparison of its scan chain files with the scan shift simulation were not part of this make; both became project checks later and passed on 1.2's layouts (runs/handoff_checks.rst).
 
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

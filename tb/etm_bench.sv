@@ -1879,6 +1879,53 @@ package etm_bench_pkg;
       end_case();
     endtask
 
+    // xoff_queue_threshold written as 64 and as 127, with the fabric keeping to mfc_xoff. Port 6
+    // never takes a descriptor, so its multicast holds the walker and the replication queue fills.
+    // Unicast to port 13 and a register read behind the multicast must still pass the fabric
+    // receiver while port 6 stays stopped.
+    task case_xoff_margin();
+      int thresholds[2];
+      begin_case("xoff_margin");
+      thresholds = '{64, 127};
+      begin_config_burst();
+      build_group(430, '{213}, '{target_of(6, 2), -1, -1});
+      end_config_burst(0);
+      foreach (thresholds[t]) begin
+        longint transfers_before;
+        longint number;
+        int guard;
+        begin_config_burst();
+        config_write('h0030, 32'(thresholds[t]));
+        end_config_burst(0);
+        honor_xoff = 1;
+        ready_mode[6] = READY_NEVER;
+        ready_mode[13] = READY_ALWAYS;
+        for (int i = 0; i < 100; i++) void'(send_multicast(430, random_length()));
+        transfers_before = port_transfers[13];
+        for (int i = 0; i < 16; i++) void'(send_unicast(13, known_class(13, 0), 64));
+        number = config_read('h0031);
+        guard = 0;
+        while (port_transfers[13] < transfers_before + 16 || reads_done < number) begin
+          @(negedge pins.clk);
+          guard++;
+          if (guard > 4000) begin
+            fail($sformatf("xoff_queue_threshold %0d: %0d of 16 unicast descriptors and %0d of 1 read passed in 4000 cycles %s",
+                           thresholds[t], port_transfers[13] - transfers_before, reads_done >= number,
+                           $sformatf("while port 6 held the walker (fab_ready %b, mfc_xoff %b)", pin_fab_ready, pin_mfc_xoff)));
+            break;
+          end
+        end
+        ready_mode[6] = READY_ALWAYS;
+        wait_fabric_idle();
+        wait_walks_complete();
+        wait_traffic_drained(8000);
+      end
+      begin_config_burst();
+      config_write('h0030, 32'd48);
+      end_config_burst(0);
+      end_case();
+    endtask
+
     task test_multicast();
       int entries[$];
       int targets[$];
@@ -2005,6 +2052,7 @@ package etm_bench_pkg;
       case_head_change();
       case_threshold_floor();
       case_mark_edge();
+      case_xoff_margin();
       drain_and_check();
     endtask
 
@@ -3569,11 +3617,12 @@ package etm_bench_pkg;
           case_table_init();
           drain_and_check();
         end
-        "threshold_floor", "mark_edge": begin
+        "threshold_floor", "mark_edge", "xoff_margin": begin
           for (int p = 0; p < PARTITIONS; p++) models[p].exact = 0;
           expect_fabric_ready = 0;
           if (test_name == "threshold_floor") case_threshold_floor();
-          else case_mark_edge();
+          else if (test_name == "mark_edge") case_mark_edge();
+          else case_xoff_margin();
           drain_and_check();
         end
         "refill_charge": begin
