@@ -2,7 +2,7 @@ Crombec-ETM project checks
 ==========================
 
 The signoff command checks timing, power, layout and the testbench at each level.
-The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, the spare cells against their plan, the hand-off's SDCs and scan chain lists against the committed constraints and the simulated chains, and the SRAM clock edges and power split that the power targets rest on.
+The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, the proof that multicast never waits for the replication queue, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, the spare cells against their plan, the hand-off's SDCs and scan chain lists against the committed constraints and the simulated chains, and the SRAM clock edges and power split that the power targets rest on.
 They take their inputs as arguments, so that the same commands run on placed databases while the flow is built up and on the final netlists, SPEF and databases.
 
 Every script exits 0 when its target holds and 1 when it is missed.
@@ -27,6 +27,10 @@ Work files go to build/checks.
      - 15 s
    * - scripts/link_array_check.sh
      - link rows used only after their slot's successor is written, and written only while unused
+     - RTL folder
+     - 1 min
+   * - scripts/xoff_margin_proof.sh with scripts/xoff_margin/
+     - a fabric that keeps to mfc_xoff never leaves a multicast descriptor waiting for the replication queue, by k-induction, and the queue can fill
      - RTL folder
      - 1 min
    * - scripts/flat_timing.sh with scripts/flat_timing.tcl
@@ -167,6 +171,41 @@ In tests/cases/link_array/head_linked.sed admission writes the link of the queue
    link array: FAIL
 
 With head_linked.sed every run fails on link_write_dead instead.
+
+Multicast flow control
+----------------------
+
+xoff_queue_threshold acts as 60 at most, so that the replication queue's 64 entries take what the fabric still sends before it sees mfc_xoff ("Crombec-ETM interface", section "Credit generation").
+The bench's step xoff_margin shows this for one traffic pattern, and scripts/xoff_margin/xoff_margin.sv proves it for all.
+The harness holds the design's own reset synchronizer, fabric receiver, replication queue and credit generator, and a fabric that may present any word at any time except a new multicast descriptor in the cycle after an edge at which it sampled mfc_xoff high, and that holds a presented word until it is taken.
+The threshold registers, the partitions' free counts, config_idle, unicast_room and every other input are free in every cycle, and walks end at any rate up to the level.
+rst_n is low for the first three cycles and free after them.
+SymbiYosys proves by k-induction that a multicast descriptor at the receiver's head never finds the queue full while the logic is out of reset.
+Two assertions make the induction close, and both are proven with it: the receiver holds at most two words, and the level plus the multicast words in the receiver and the one the fabric holds is at most 64.
+A cover of the full queue must be reached as well, so that the proof does not pass for want of traffic.
+The walker, the configuration unit and the partitions stay outside the proof, and scan mode is not covered.
+The credit generator is read without its own assertions, as synthesis reads it.
+
+.. code-block:: sh
+
+   scripts/xoff_margin_proof.sh
+   scripts/xoff_margin_proof.sh --rtl DIR --work DIR
+
+The bad input, tests/cases/xoff_margin/queue_limit_61.sed, raises the limit to 61.
+In the counterexample the fabric sends one multicast descriptor a cycle from reset while no walk ends, and a fifth descriptor after the level reaches 61 finds the queue full.
+
+.. code-block:: text
+
+   $ mkdir -p build/checks/xoff_margin_bad && cp -r rtl build/checks/xoff_margin_bad/
+   $ sed -i -f tests/cases/xoff_margin/queue_limit_61.sed build/checks/xoff_margin_bad/rtl/etm_credit_gen.sv
+   $ scripts/xoff_margin_proof.sh --rtl build/checks/xoff_margin_bad/rtl --work build/checks/xoff_margin_bad/run
+   FAIL failed assertion xoff_margin.committed_within_queue in cycle 72 (step 143)
+   FAIL failed assertion xoff_margin.multicast_never_waits in cycle 72 (step 143)
+   proof: FAIL, counterexample in build/checks/xoff_margin_bad/run/run_prove/engine_0/trace.vcd
+   full queue: reached in cycle 72 (step 143)
+   xoff margin: FAIL
+
+The RTL before the limit, which compares the level with the register as written, fails the same way at a written 64.
 
 Flat timing
 -----------

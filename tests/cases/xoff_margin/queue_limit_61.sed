@@ -1,0 +1,1 @@
+s/localparam int XOFF_QUEUE_LIMIT = REPLICATION_DEPTH - 4;/localparam int XOFF_QUEUE_LIMIT = REPLICATION_DEPTH - 3;/
