@@ -26,7 +26,7 @@ module etm_tod (
   assign counter_next = counter + 16'd1;
 
   // The Gray register codes the counter's value. Its top bit equals counter[15], and
-  // synthesis keeps gray[15] for both, which the crossing list names.
+  // synthesis keeps one register for both, under the name that the crossing list gives.
   always_ff @(posedge tod_clk) begin
     if (!tod_logic_rst_n) begin
       counter <= 16'd0;

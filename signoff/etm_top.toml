@@ -55,8 +55,8 @@ reason = "outside reset pins, each sampled by a two-stage synchronizer in its ow
 # the registers' outputs are QN nets, so the entries name the registers.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tod.gray[*]_reg"]
-reason = "Gray-coded time of day, of which one bit changes a tick; gray[15] and counter[15] have the same next state, and synthesis keeps one register of the two under the name gray[15] (release 1.3) or counter[15] (1.2)"
+from = ["u_tod.gray[*]_reg", "u_tod.counter[15]_reg"]
+reason = "Gray-coded time of day, of which one bit changes a tick; gray[15] and counter[15] have the same next state, and synthesis keeps one register of the two, counter[15] on main's netlist and in 1.2, gray[15] in the builds of 1.3's power work"
 
 [[crossing]]
 scheme = "reset"
