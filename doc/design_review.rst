@@ -276,6 +276,24 @@ The change was read against the requirements, the specification, the kit's SRAM 
      - The fix stage leaves main's make with its CI step, its record rows and its place in make record and make release. Release 1.2 builds from its commit.
      - CI on the first landing of 1.3
 
+Multicast flow-control limit
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - xoff_queue_threshold is compared with the replication level as written. Once the level reaches it, a fabric that keeps to mfc_xoff still delivers four descriptors, so above 60 a stopped port's multicast fills the 64-entry queue, waits at the head of the fabric receiver and holds unicast and configuration words behind it.
+     - serious
+     - The compared value is capped at 60, and the register reads back as written.
+     - the locked bench's step xoff_margin, scripts/xoff_margin_proof.sh
+
 Runs that cover R8 to R12
 -------------------------
 
@@ -389,4 +407,18 @@ These rows rest on the working builds of release 1.3, partition P17 and top T31,
      - Met. No counter of returns moved behind a gate, and all twelve runs pass at both levels.
    * - R37
      - the CI script on a clean clone
-     - Met. The fix stage, its configuration and its CI step are gone from main; a dry run of the CI script on a clean clone passed 11 of 11 steps in about 14 minutes.
+     - Met. The fix stage, its configuration and its CI step are out of main's make and CI, and its scripts stay in eco/ for commit 669c421; a dry run of the CI script on a clean clone passed 11 of 11 steps in about 14 minutes.
+
+Run that covers R38
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - ID
+     - Run
+     - Result
+   * - R38
+     - the locked bench at both levels, scripts/xoff_margin_proof.sh, top T32's sign-off
+     - Met. xoff_margin passes with the cap of 60 and fails without it and with a cap of 61. The proof closes by k-induction for any fabric that keeps to mfc_xoff and reaches the full queue, and fails with a counterexample at 61 (runs/xoff_margin.rst). T32, built with the limit, ends SIGNOFF PASS plain and with --record, with setup +11.3 ps at SS and hold +6.9 ps at FF.

@@ -315,6 +315,17 @@ The fix is made in metal and vias on 1.1's top, and the partition stays as in 1.
 It uses 11 spares of the north band's groups g03 to g06 (five NOR2 and NAND2 gates for the floor, two OR2 and an AND2 into bits 1 and 0, and two BUFx2 that drive the far row of each bit), and the spare table of the 1.2 hand-off (etm_top.spares.csv) marks them with their nets.
 Release 1.2's release run (commit 669c421, fixed top F5 on 1.1's rebuilt top T29) signed it off and wrote its hand-off (runs/release.rst); the fix's builds are recorded in runs/mcast_floor.rst.
 
+Multicast flow-control limit
+----------------------------
+
+After release 1.2 the top acts on xoff_queue_threshold (address 0x0030) as 60 whenever it holds 61 to 127, and a read still returns the written value ("Crombec-ETM interface", section "Credit generation").
+Once the replication level reaches the threshold, a fabric that keeps to mfc_xoff can still deliver four multicast descriptors, and the queue holds 64.
+
+In 1.2 and earlier the level is compared with the written value.
+Above 60 a stopped port's multicast can then fill the queue before mfc_xoff stops the fabric, and a multicast descriptor waits at the head of the fabric receiver.
+fab_ready stays low, and unicast descriptors and configuration words behind it wait until the port takes traffic again, so the threshold cannot be lowered over the link either.
+Software for 1.2 keeps xoff_queue_threshold at 60 or below (the reset value is 48).
+
 Results
 -------
 

@@ -950,6 +950,7 @@ Project scripts cover the checks that the command does not make.
 - A scan shift simulation through every chain (scripts/scan_shift_sim.py).
 - A four-state simulation in which no control output is unknown after reset (scripts/four_state_sim.sh).
 - The link-array assertions under the testbench's runs (scripts/link_array_check.sh).
+- A proof that a fabric keeping to mfc_xoff never leaves a multicast descriptor waiting for the replication queue (scripts/xoff_margin_proof.sh).
 - No withdrawn macro (scripts/check_withdrawn_macro.py).
 - The hand-off's SDC of each mode and corner against the committed SDC (scripts/check_handoff_sdc.sh), and its scan chain files against the scan shift simulation (scripts/check_scan_chains.py).
 - The SRAM clock edges on the workload run (scripts/sram_clock_count.sh), which predicts the SRAMs' power before layout.

@@ -500,9 +500,30 @@ A record of each run that decided something is beside this table.
      - 0
      - 5,773.1
      - power_recovery.rst
+   * - P18
+     - etm_partition
+     - detailed route and routed ECO (main with the multicast flow-control limit)
+     - +17.4
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 5,140.5
+     - xoff_margin.rst
+   * - T32
+     - etm_top
+     - detailed route and routed ECO (main with the multicast flow-control limit, sign-off)
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,778.8
+     - xoff_margin.rst
 
 P1 ran at TX_SKID_DEPTH 4 and P2 at 2 (see skid_depth.rst).
 P1 to P4 and T1 to T10 ran on RTL before the freeze at commit c3d7def, and every later run on the frozen RTL.
 P6 and T15 to T17 are in their records only. T20's figures are after the routed ECO of its final stage; before it, setup read -21.4 ps. T22's build was lost with its machine during its final stage, and T23's final stage stopped on the ECO's fault, so both have no figures after detailed routing. P11 and T25 are the release run of commit dec626e, equal byte for byte to P10 and T24. P12 to P14, T26 and T27 build release 1.1 with spare cells, whose area counts in the table; P15 and T28 are its release run of commit d2f33e9, equal byte for byte to P14 and T27. F1 to F4 are the metal-only fix of release 1.2 on a rebuild of 1.1 equal to P14 and T27 (F2 was stopped after eight iterations with 145 violations and has no row); F1 and F4 figures are their sign-off runs, F4's with --record, and runs/top_skew_t27.rst traces T27's clock skew on the same rebuild. P16, T29 and F5 are the release run of 1.2, commit 669c421: P16 and T29 equal 1.1's rebuild byte for byte (eco/mcast_floor/start.sha256 of that commit), and F5's figures are those of its sign-off runs.
 P17, T30 and T31 build release 1.3 from RTL, with every SRAM clock pin behind a gate of its own; T30 stopped at global route, and T31 takes SLVT tx_ready buffers and delay chains.
+P18 and T32 build main from RTL with the multicast flow-control limit, on a new machine; P18 equals P17 in every figure, since the partition's sources did not change.
 The top's area counts its own cells only.

@@ -17,16 +17,16 @@ etm_partition,wire_length_um,196859
 etm_top,bench_dequeue_latency,4
 etm_top,bench_dequeue_rate,1
 etm_top,bench_unicast_latency,5
-etm_top,cell_area_um2,5773.13
+etm_top,cell_area_um2,5778.81
 etm_top,core_area_um2,82626.6
 etm_top,die_area_um2,84068.3
 etm_top,excepted_endpoints,76
 etm_top,exceptions,12
-etm_top,hold_slack_ns,0.00595
+etm_top,hold_slack_ns,0.006878
 etm_top,max_delays_ns,1.111
 etm_top,period_ns,1.111
-etm_top,power_mw,76.8302
-etm_top,setup_slack_ns,0.018682
-etm_top,synth_cells,27578
+etm_top,power_mw,76.834
+etm_top,setup_slack_ns,0.011251
+etm_top,synth_cells,27704
 etm_top,timed_endpoints,29631
-etm_top,wire_length_um,399622
+etm_top,wire_length_um,391940

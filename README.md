@@ -7,7 +7,7 @@ It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, a
 ![Top level after routing, T27, drawn byte for byte again by 1.2's release run](runs/images/etm_top_final_t27.png)
 
 The signed-off release is 1.2, made by the release run of commit `669c421`.
-Release 1.3, which gates the clock of every SRAM pin, is being built on main and is not signed off (see "Release 1.3" below).
+Main holds two changes over 1.2, the multicast flow-control limit and the SRAM clock gates, and its build of commit `c8ef7f2` is signed off at both levels with every project check; no release run has been made of it (see "Main after 1.2" below).
 
 ## Release 1.2
 
@@ -31,27 +31,24 @@ Timing, power and IR figures that include the SRAMs rest on the kit's typical-on
 
 The full table, with the metal-only fix, spares, scan and channels, is in runs/release.rst, section "Targets of release 1.2".
 
-## Release 1.3
+In 1.2 an xoff_queue_threshold above 60 can let a stopped port's multicast hold the fabric link, so software keeps it at 60 or below ("Crombec-ETM integration notes", section "Multicast flow-control limit").
 
-Release 1.3 takes a third off the power of both levels on the bench's workload at 900 MHz, with 1.2's function and testbench: at most 21.6 mW in the partition and 111.6 mW at the block, with every target of 1.2 still met ("Crombec-ETM specification", section "Power").
-Each SRAM clock pin has its own clock gate, enabled from registers, so that a port that is neither read nor written gets no edge.
-The power targets are `[[goal]]` entries on power_mw in signoff/etm_partition.toml and signoff/etm_top.toml.
+## Main after 1.2
 
-1.3 is not signed off: its release run, one `make release` of one commit from an empty build folder, has not been made.
-The figures below come from working builds in one build folder, partition P17 and top T31, built from the RTL and flow of commit `dd46a45`; every project check of `make checks` passed on them, the hand-off checks included.
+- Multicast flow control: xoff_queue_threshold values from 61 to 127 act as 60 and read back as written, so the replication queue takes every descriptor that the fabric sends before it sees mfc_xoff ("Crombec-ETM interface", section "Credit generation"). The locked bench's step xoff_margin fails on 1.2's RTL and passes on main, and scripts/xoff_margin_proof.sh proves the limit for every fabric that keeps to mfc_xoff (runs/xoff_margin.rst).
+- SRAM clock gates: each SRAM clock pin has its own clock gate, enabled from registers, so that a port that is neither read nor written gets no edge (runs/power_recovery.rst). The power work of release 1.3 beyond this is deferred, and the power goals of 21.6 mW (partition) and 111.6 mW (block) stay as `[[goal]]` entries in signoff/.
 
-| Target | Specification | 1.2 | 1.3 working build |
+The figures below come from partition P18 and top T32, built from RTL in one build folder with the RTL and flow of commit `a52f467` and signed off with the configuration of `c8ef7f2`, which changes only the top's crossing entry and a comment.
+P18 equals P17 in every sign-off figure, since the partition's sources did not change.
+
+| Target | Specification | 1.2 | Main (P18, T32) |
 |---|---|---|---|
-| Power, partition | at most 21.6 mW from 1.3 | 32.4 mW | 13.9 mW (P17 sign-off) |
-| Power, block | at most 111.6 mW from 1.3 | 167.5 mW | 76.8 mW (T31 sign-off) |
-| Sign-off | SIGNOFF PASS | met | partition PASS (28 checks, with `--record`); top PASS (29 checks, with `--record`) |
-| Setup at SS | no negative slack | +11.7 ps and +17.3 ps | +18.2 ps and +18.7 ps, flat +18.7 ps |
-| Hold at FF | no negative slack, and our own reserve of +5 ps | +7.3 ps and +9.7 ps | +6.6 ps and +6.0 ps, flat +6.8 ps |
-| Static IR drop | 1.0% partition, 2.0% top | 0.665% and 1.938% | 0.553% and 0.837% |
-| Clock skew across the hierarchy | at most 100 ps | 83.2 ps | 72.8 ps at SS |
-
-Before the change, 1.2 drew 24.7 mW of SRAM and 7.7 mW of cells in a partition, and the SRAM clock pins alone 19.4 mW of it (runs/power_breakdown_r12.rst).
-An RTL count of the clock edges on the workload (scripts/sram_clock_count.sh) predicted 14.0 mW a partition, and P17 measured 13.9 mW (runs/power_recovery.rst).
+| Sign-off | SIGNOFF PASS | met | partition PASS (29 checks, and 28 with `--record`); top PASS (30 checks, and 29 with `--record`) |
+| Setup at SS | no negative slack | +11.7 ps and +17.3 ps | +18.2 ps and +11.3 ps, flat +10.4 ps |
+| Hold at FF | no negative slack, and our own reserve of +5 ps | +7.3 ps and +9.7 ps | +6.6 ps and +6.9 ps, flat +7.0 ps |
+| Static IR drop | 1.0% partition, 2.0% top | 0.665% and 1.938% | 0.553% and 0.838% |
+| Clock skew across the hierarchy | at most 100 ps | 83.2 ps | 53.8 ps at SS |
+| Power on the bench's workload | goals of 21.6 mW and 111.6 mW | 32.4 mW and 167.5 mW | 13.9 mW and 76.8 mW |
 
 ## Releases
 
@@ -76,7 +73,7 @@ A miss that is not closed stands in signoff/pending with its figure.
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI calls, `signoff run --only lock,design,bench,coverage,mutants` at both levels |
-| `bash .ci/run` | everything CI runs: `make test`, the partition flow through placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan, spare-cell, withdrawn-macro, four-state and link-array checks |
+| `bash .ci/run` | everything CI runs: `make test`, the partition flow through placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan, spare-cell, withdrawn-macro, four-state and link-array checks, the multicast flow-control proof and the SRAM clock edge count |
 | `make part-place`, `make top-grt` and so on | the flow of a level up to a stage (synth, scan, floorplan, pdn, place, cts, grt, route, final), part-abstract and top-abstract for a level's views |
 | `make part-macro_clock` | arrival of each SRAM clock pin and slack on its macro's inputs and its gate's enable, at SS and FF (MACRO_CLOCK_SOURCE=6_grt for global route) |
 | `make signoff` | rebuilds both levels and runs `signoff run` on each as soon as its layout is built (flow/signoff_runs.sh), then the project's checks (`make checks`) and the hand-off |
@@ -93,12 +90,15 @@ build/ is a scratch folder and is never committed.
 Closed:
 - Specification, interface and review (doc/), with the protocol models (`make model`).
 - Release 1.2, signed off by the release run of `669c421`, and releases 1.1 and 1.0 before it.
-- The lock's 1.2 testbench and 1.2's floor in main's RTL: lock, design, bench, coverage and mutants pass at both levels.
-- The power breakdown of 1.2 (runs/power_breakdown_r12.rst), and the SRAM clock gates of 1.3 with the partition P17 under its power goal.
+- The lock's testbench with the step xoff_margin: lock, design, bench, coverage and mutants pass at both levels.
+- The multicast flow-control limit, with its proof, and main's layouts P18 and T32 signed off with every project check.
+- The power breakdown of 1.2 (runs/power_breakdown_r12.rst) and the SRAM clock gates.
 - The hand-off's SDC read-back and scan chain comparison as project checks of `make release` (runs/handoff_checks.rst).
 
 Open:
-- Release 1.3: its release run, and with it the hand-off and project checks of one commit from an empty folder.
+- No release carries the multicast flow-control limit yet: main's build is signed off, but its release run, one `make release` of one commit from an empty folder, has not been made.
+- The power work of release 1.3 beyond the SRAM clock gates is deferred.
+- Synthesis keeps one of the two equal time-of-day registers gray[15] and counter[15], counter[15] on main's netlist, and the crossing entry names that one. An RTL change elsewhere can make it keep the other, and the entry then needs changing again (runs/xoff_margin.rst).
 - The gates bring three mutant survivors in the store that the locked bench cannot catch (runs/power_recovery.rst), within the mutant bars.
 - The clock skew across the hierarchy is 83.2 ps in 1.2 (limit 100 ps), set by walker entry 1's clock gate (runs/top_skew_t27.rst).
 - The top's static drop keeps 0.06 points of its 2.0% share in 1.2.
@@ -120,4 +120,5 @@ Open:
 | doc/ | specification, interface, review, constraints, checks and integration notes |
 | runs/ | run table, run records and pictures |
 | tests/cases/ | inputs written for the project's own checks |
+| eco/ | release 1.2's metal-only fix, which runs at commit `669c421` and not on main |
 | .ci/ | the script that CI runs |
