@@ -71,3 +71,7 @@ At global route T32 read setup +9.3 ps and hold +20.0 ps, and the final stage's 
 Every project check of make checks passed on P18 and T32, the proof above among them, and make handoff wrote every view of both levels.
 No release run was made of this build.
 
+.. image:: images/etm_top_final_t32.png
+
+T32 after routing.
+
