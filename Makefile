@@ -90,7 +90,7 @@ flat_inputs := --top $(top_final).odb --partition $(part_final).odb --top-spef $
 # PROJECT_CHECKS and its command as check_NAME. The last two read the
 # hand-off, which `make handoff` writes first.
 PROJECT_CHECKS := floorplan_partition floorplan_top withdrawn_macro scan_shift_partition scan_shift_top four_state \
-  link_array xoff_margin flat_timing clock_tree slvt_share channels spares_partition spares_top handoff_sdc scan_chains
+  link_array xoff_margin config_decode flat_timing clock_tree slvt_share channels spares_partition spares_top handoff_sdc scan_chains
 check_floorplan_partition := openroad -python -no_splash -exit scripts/check_floorplan.py $(part_final).odb --stage routed
 check_floorplan_top := openroad -python -no_splash -exit scripts/check_floorplan.py $(top_final).odb --stage routed
 check_withdrawn_macro := python3 scripts/check_withdrawn_macro.py build/$(PART) build/$(TOP)
@@ -99,6 +99,7 @@ check_scan_shift_top := python3 scripts/scan_shift_sim.py $(top_final).odb --par
 check_four_state := scripts/four_state_sim.sh
 check_link_array := scripts/link_array_check.sh
 check_xoff_margin := scripts/xoff_margin_proof.sh
+check_config_decode := scripts/config_decode_check.sh
 check_flat_timing := scripts/flat_timing.sh $(flat_inputs) --hold-ps 5
 check_clock_tree := scripts/flat_timing.sh --clock-tree $(flat_inputs)
 check_slvt_share := python3 scripts/check_slvt_share.py $(part_final).odb $(top_final).odb --partition $(part_final).odb

@@ -2,7 +2,7 @@ Crombec-ETM project checks
 ==========================
 
 The signoff command checks timing, power, layout and the testbench at each level.
-The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, the proof that multicast never waits for the replication queue, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, the spare cells against their plan, the hand-off's SDCs and scan chain lists against the committed constraints and the simulated chains, and the SRAM clock edges and power split that the power targets rest on.
+The scripts below cover what it does not measure: scan shift through every chain, a four-state simulation after reset, the link-array assertions, the proof that multicast never waits for the replication queue, the configuration address decode bench against decode faults, timing across the hierarchy, the SLVT share, the clock tree against the specification's insertion and skew limits, the channels between the partitions, the spare cells against their plan, the hand-off's SDCs and scan chain lists against the committed constraints and the simulated chains, and the SRAM clock edges and power split that the power targets rest on.
 They take their inputs as arguments, so that the same commands run on placed databases while the flow is built up and on the final netlists, SPEF and databases.
 
 Every script exits 0 when its target holds and 1 when it is missed.
@@ -33,6 +33,10 @@ Work files go to build/checks.
      - a fabric that keeps to mfc_xoff never leaves a multicast descriptor waiting for the replication queue, by k-induction, and the queue can fill
      - RTL folder
      - 1 min
+   * - scripts/config_decode_check.sh with tests/config_decode/
+     - the address decode bench passes on the RTL and fails on each decode fault of tests/cases/config_decode
+     - RTL folder, folder of faults
+     - 2 min
    * - scripts/flat_timing.sh with scripts/flat_timing.tcl
      - setup and hold slack at SS and FF in func and shift, across the hierarchy
      - databases or netlists with SPEF of both levels
@@ -206,6 +210,91 @@ In the counterexample the fabric sends one multicast descriptor a cycle from res
    xoff margin: FAIL
 
 The RTL before the limit, which compares the level with the register as written, fails the same way at a written 64.
+
+Configuration address decode
+----------------------------
+
+tests/config_decode/etm_decode_tb.sv is a second bench of etm_top.
+It uses the testbench's stimulus and reference model and has one run, +test=decode.
+It takes eight offsets within a 512-address block, 0x000, 0x001, 0x0FE, 0x0FF, 0x100, 0x101, 0x1FE and 0x1FF, under each of the 128 values of address bits 15:9, 1,024 addresses in all.
+It writes random data to every address in ascending order and reads every address, then writes again in descending order and reads again, and ends with the testbench's drain and its final register reads.
+The reference model holds the whole map of "Crombec-ETM interface", section "Configuration access": an address that no target holds reads as 0, and a write to it changes no register and no table entry.
+A decoder that takes such an address for a target therefore shows in a read of the address itself or in a read of the target's own address after the stray write, whichever of the two writes came last in a pass.
+The offsets hold both halves of the first and last entries of each block, and both sides of address bit 8, which splits the top registers from the addresses above them.
+
+The testbench's config run writes and reads 34 addresses that no target holds, and none of them lies in 0x8800 to 0x8FFF or in 0x9000 to 0x91FF.
+A decoder that leaves address bit 15 out of the group head table's compare or out of the chain table's compare therefore takes those addresses for the table unseen.
+scripts/link_array_check.sh, which runs the testbench's twelve runs in Verilator, passes on a copy of the RTL with either fault, and every run ends BENCH PASS:
+
+.. code-block:: text
+
+   $ mkdir -p build/checks/decode_faults/chain_bit15 && cp -r rtl build/checks/decode_faults/chain_bit15/
+   $ sed -i -f tests/cases/config_decode/chain_bit15.sed build/checks/decode_faults/chain_bit15/rtl/etm_config.sv
+   $ scripts/link_array_check.sh --rtl build/checks/decode_faults/chain_bit15/rtl --work build/checks/decode_faults/chain_bit15/run
+   link array: 12 runs, 11414 link reads that a pop uses, 60876 cycles with the write guard but no admission
+   link array: PASS
+
+head_bit15.sed gives the same two lines.
+The run decode catches both.
+
+signoff/etm_top.toml lists the bench as an extra bench, so sign-off's coverage and mutant checks run it beside the testbench's twelve runs.
+Sign-off does not count an extra bench at a release, and its bench check runs only the testbench.
+The script runs the bench in Verilator (``--assert``, with the clock gate model of scripts/icg_model.sv) on the RTL and on one copy of the RTL for each sed script in the folder of faults, all built side by side.
+The bench must end BENCH PASS on the RTL and fail on every fault.
+A fault that changes nothing in the RTL, a failed build and a run that does not end are reported as ``FAIL the check can't run``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in tests/cases/config_decode
+     - Edit in etm_config.sv
+     - Testbench's twelve runs
+   * - chain_bit15.sed
+     - word_chain compares address bits 14:9 with 7'b0001000, so 0x9000 to 0x91FF take the chain table
+     - all pass
+   * - head_bit15.sed
+     - word_head compares bits 14:11, so 0x8800 to 0x8FFF take the group head table
+     - all pass
+   * - top_bit15.sed
+     - word_top compares bits 14:8, so 0x8000 to 0x80FF take the top registers
+     - config fails
+   * - partition_bit15.sed
+     - word_partition compares bits 14:10, so 0xA000 to 0xA3FF take the partition registers
+     - config fails
+
+.. code-block:: sh
+
+   scripts/config_decode_check.sh
+   scripts/config_decode_check.sh --rtl DIR --work DIR --cases DIR
+
+.. code-block:: text
+
+   $ scripts/config_decode_check.sh
+   rtl: BENCH PASS, 2234 reads answered in 6 to 12 cycles, 570 credit words
+   fault chain_bit15: caught: BENCH FAIL edge 2486: read of 1000 returned 19364b33, expected cb591f5d
+   fault head_bit15: caught: BENCH FAIL edge 2358: read of 0800 returned fab65212, expected 9a83c385
+   fault partition_bit15: caught: BENCH FAIL edge 2630: read of 2000 returned 00000133, expected 000000ba
+   fault top_bit15: caught: BENCH FAIL edge 2292: read of 0000 returned 0000ad4c, expected 0000cd65
+   config decode: PASS, the bench passes on rtl and catches 4 of 4 faults
+
+There are two bad inputs.
+In the first the RTL itself has a decode fault, tests/cases/config_decode_bad/table_without_chain.sed, which takes the chain table out of the table accesses, and the bench fails on it.
+In the second the folder of faults is tests/cases/config_decode_bad. The bench catches two of its three faults, chain_moved.sed (the chain table at 0x1200) and table_without_chain.sed, but chain_same_function.sed writes the same compare with 7'd8, changes nothing that a port shows, and the bench passes on it.
+
+.. code-block:: text
+
+   $ mkdir -p build/checks/config_decode_bad && cp -r rtl build/checks/config_decode_bad/
+   $ sed -i -f tests/cases/config_decode_bad/table_without_chain.sed build/checks/config_decode_bad/rtl/etm_config.sv
+   $ scripts/config_decode_check.sh --rtl build/checks/config_decode_bad/rtl --work build/checks/config_decode_bad/run
+   FAIL build/checks/config_decode_bad/rtl: the bench fails: BENCH FAIL edge 2484: read of 1000 returned 00000000, expected cb591f5d
+   ...
+   config decode: FAIL
+   $ scripts/config_decode_check.sh --cases tests/cases/config_decode_bad --work build/checks/config_decode_bad/cases
+   rtl: BENCH PASS, 2234 reads answered in 6 to 12 cycles, 570 credit words
+   fault chain_moved: caught: BENCH FAIL edge 2484: read of 1000 returned 00000000, expected cb591f5d
+   FAIL fault chain_same_function: not caught, the bench passes
+   fault table_without_chain: caught: BENCH FAIL edge 2484: read of 1000 returned 00000000, expected cb591f5d
+   config decode: FAIL
 
 Flat timing
 -----------

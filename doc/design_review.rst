@@ -294,6 +294,24 @@ Multicast flow-control limit
      - The compared value is capped at 60, and the register reads back as written.
      - the locked bench's step xoff_margin, scripts/xoff_margin_proof.sh
 
+Configuration address decode
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - The testbench writes and reads no address in 0x8800 to 0x8FFF or 0x9000 to 0x91FF, so a decoder that leaves address bit 15 out of the chain table's or the group head table's compare passes every run, and takes writes meant for no target into the table.
+     - minor
+     - A second bench, run decode, meets every target's window under all values of address bits 15:9. The RTL is unchanged.
+     - scripts/config_decode_check.sh, sign-off's coverage and mutant checks at the top
+
 Runs that cover R8 to R12
 -------------------------
 
@@ -422,3 +440,17 @@ Run that covers R38
    * - R38
      - the locked bench at both levels, scripts/xoff_margin_proof.sh, top T32's sign-off
      - Met. xoff_margin passes with the cap of 60 and fails without it and with a cap of 61. The proof closes by k-induction for any fabric that keeps to mfc_xoff and reaches the full queue, and fails with a counterexample at 61 (runs/xoff_margin.rst). T32, built with the limit, ends SIGNOFF PASS plain and with --record, with setup +11.3 ps at SS and hold +6.9 ps at FF.
+
+Run that covers R39
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - ID
+     - Run
+     - Result
+   * - R39
+     - scripts/config_decode_check.sh on the RTL of main, scripts/link_array_check.sh on the two faults, make test at the top
+     - Met. The run decode passes on the RTL and fails on all four decode faults of tests/cases/config_decode, and the testbench's twelve runs pass on the chain and head faults (runs/config_decode.rst). With the bench as an extra bench, lock, design, bench, coverage and mutants pass at the top.

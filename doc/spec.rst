@@ -831,6 +831,10 @@ It has twelve runs, which together must finish within 40 seconds.
    * - +test=counterexamples
      - each counterexample of the Murphi models, replayed from the ports
 
+A second bench of etm_top, tests/config_decode/etm_decode_tb.sv, uses the same stimulus and reference model for one run, +test=decode.
+It writes and reads eight offsets of every 512-address block under all 128 values of address bits 15:9, so that each target's window is met with any of its upper address bits changed, and an address that no target holds must read as 0 and change nothing.
+Sign-off's coverage and mutant checks run it beside the twelve runs, and scripts/config_decode_check.sh runs it on the RTL and on four decode faults, two of which pass all twelve runs (see "Crombec-ETM project checks", section "Configuration address decode").
+
 Eight directed steps cover the credit gate, the multicast space check, the head initialisation, the head-change mark, a multicast_threshold below 3, the latest descriptor that the mark must count, a deficit charge that meets a refill, and an xoff_queue_threshold above what the replication queue can take.
 Each is part of the run named below, so that the testbench keeps to twelve runs, and each also runs alone with +test=NAME.
 Each fails on a design without its rule.
@@ -951,6 +955,7 @@ Project scripts cover the checks that the command does not make.
 - A four-state simulation in which no control output is unknown after reset (scripts/four_state_sim.sh).
 - The link-array assertions under the testbench's runs (scripts/link_array_check.sh).
 - A proof that a fabric keeping to mfc_xoff never leaves a multicast descriptor waiting for the replication queue (scripts/xoff_margin_proof.sh).
+- The address decode bench on the RTL and on decode faults of the configuration unit (scripts/config_decode_check.sh).
 - No withdrawn macro (scripts/check_withdrawn_macro.py).
 - The hand-off's SDC of each mode and corner against the committed SDC (scripts/check_handoff_sdc.sh), and its scan chain files against the scan shift simulation (scripts/check_scan_chains.py).
 - The SRAM clock edges on the workload run (scripts/sram_clock_count.sh), which predicts the SRAMs' power before layout.

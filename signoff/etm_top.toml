@@ -27,6 +27,14 @@ lef = "build/etm_partition/etm_partition.lef"
 gds = "build/etm_partition/final.gds"
 lib = { slow = "build/etm_partition/etm_partition_SS.lib", typical = "build/etm_partition/etm_partition_TT.lib", fast = "build/etm_partition/etm_partition_FF.lib" }
 
+# FUNCTION
+# The address decode bench meets every target's window with each of address bits 15:9 changed
+# (scripts/config_decode_check.sh also runs it on decode faults that the testbench's runs miss).
+[[extra_bench]]
+top = "etm_decode_tb"
+files = ["tb/etm_ref_model.sv", "tb/etm_bench.sv", "tests/config_decode/etm_decode_tb.sv"]
+plusargs = ["+test=decode"]
+
 # MODES
 [[mode]]
 name = "func"

@@ -1,0 +1,1 @@
+s/assign word_table = word_head | word_chain;/assign word_table = word_head;/

@@ -7,7 +7,8 @@ It is built on ASAP7 at 900 MHz (SS, 0.63 V, 100 C) as one top level, etm_top, a
 ![Top level after routing, T27, drawn byte for byte again by 1.2's release run](runs/images/etm_top_final_t27.png)
 
 The signed-off release is 1.2, made by the release run of commit `669c421`.
-Main holds two changes over 1.2, the multicast flow-control limit and the SRAM clock gates, and its build of commit `c8ef7f2` is signed off at both levels with every project check; no release run has been made of it (see "Main after 1.2" below).
+Main holds two design changes over 1.2, the multicast flow-control limit and the SRAM clock gates, and its build of commit `c8ef7f2` is signed off at both levels with every project check of that commit; no release run has been made of it (see "Main after 1.2" below).
+The configuration address decode bench came later, changes no design file, and passes on main's RTL.
 
 ## Release 1.2
 
@@ -36,6 +37,7 @@ In 1.2 an xoff_queue_threshold above 60 can let a stopped port's multicast hold 
 ## Main after 1.2
 
 - Multicast flow control: xoff_queue_threshold values from 61 to 127 act as 60 and read back as written, so the replication queue takes every descriptor that the fabric sends before it sees mfc_xoff ("Crombec-ETM interface", section "Credit generation"). The locked bench's step xoff_margin fails on 1.2's RTL and passes on main, and scripts/xoff_margin_proof.sh proves the limit for every fabric that keeps to mfc_xoff (runs/xoff_margin.rst).
+- Configuration address decode: a second bench of etm_top, run decode, meets every target's window of the configuration map under all values of address bits 15:9. It catches decoders that leave address bit 15 out of the chain table's or the group head table's compare, which pass all twelve runs of the testbench; scripts/config_decode_check.sh runs it on the RTL and on four such faults (runs/config_decode.rst). The RTL is unchanged.
 - SRAM clock gates: each SRAM clock pin has its own clock gate, enabled from registers, so that a port that is neither read nor written gets no edge (runs/power_recovery.rst). The power work of release 1.3 beyond this is deferred, and the power goals of 21.6 mW (partition) and 111.6 mW (block) stay as `[[goal]]` entries in signoff/.
 
 The figures below come from partition P18 and top T32, built from RTL in one build folder with the RTL and flow of commit `a52f467` and signed off with the configuration of `c8ef7f2`, which changes only the top's crossing entry and a comment.
@@ -73,7 +75,7 @@ A miss that is not closed stands in signoff/pending with its figure.
 | Command | What it does |
 |---|---|
 | `make test` | the test command that CI calls, `signoff run --only lock,design,bench,coverage,mutants` at both levels |
-| `bash .ci/run` | everything CI runs: `make test`, the partition flow through placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan, spare-cell, withdrawn-macro, four-state and link-array checks, the multicast flow-control proof and the SRAM clock edge count |
+| `bash .ci/run` | everything CI runs: `make test`, the partition flow through placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan, spare-cell, withdrawn-macro, four-state and link-array checks, the multicast flow-control proof, the configuration address decode bench with its faults and the SRAM clock edge count |
 | `make part-place`, `make top-grt` and so on | the flow of a level up to a stage (synth, scan, floorplan, pdn, place, cts, grt, route, final), part-abstract and top-abstract for a level's views |
 | `make part-macro_clock` | arrival of each SRAM clock pin and slack on its macro's inputs and its gate's enable, at SS and FF (MACRO_CLOCK_SOURCE=6_grt for global route) |
 | `make signoff` | rebuilds both levels and runs `signoff run` on each as soon as its layout is built (flow/signoff_runs.sh), then the project's checks (`make checks`) and the hand-off |
@@ -92,6 +94,7 @@ Closed:
 - Release 1.2, signed off by the release run of `669c421`, and releases 1.1 and 1.0 before it.
 - The lock's testbench with the step xoff_margin: lock, design, bench, coverage and mutants pass at both levels.
 - The multicast flow-control limit, with its proof, and main's layouts P18 and T32 signed off with every project check.
+- The configuration address decode bench: it passes on the RTL, catches the four decode faults of tests/cases/config_decode, and sign-off's lock, design, bench, coverage and mutant checks pass at the top with it as an extra bench (runs/config_decode.rst).
 - The power breakdown of 1.2 (runs/power_breakdown_r12.rst) and the SRAM clock gates.
 - The hand-off's SDC read-back and scan chain comparison as project checks of `make release` (runs/handoff_checks.rst).
 
@@ -99,6 +102,8 @@ Open:
 - No release carries the multicast flow-control limit yet: main's build is signed off, but its release run, one `make release` of one commit from an empty folder, has not been made.
 - The power work of release 1.3 beyond the SRAM clock gates is deferred.
 - Synthesis keeps one of the two equal time-of-day registers gray[15] and counter[15], counter[15] on main's netlist, and the crossing entry names that one. An RTL change elsewhere can make it keep the other, and the entry then needs changing again (runs/xoff_margin.rst).
+- The testbench's twelve runs took 43 s and 45 s together in two runs of sign-off's bench check of the top on this machine, against the specification's 40 s; the check passes with a note (runs/config_decode.rst).
+- Sign-off counts the decode bench in coverage and mutants but not at a release, so a release's mutant figures rest on the testbench alone.
 - The gates bring three mutant survivors in the store that the locked bench cannot catch (runs/power_recovery.rst), within the mutant bars.
 - The clock skew across the hierarchy is 83.2 ps in 1.2 (limit 100 ps), set by walker entry 1's clock gate (runs/top_skew_t27.rst).
 - The top's static drop keeps 0.06 points of its 2.0% share in 1.2.
@@ -119,6 +124,7 @@ Open:
 | signoff/ | sign-off configurations and locked limits |
 | doc/ | specification, interface, review, constraints, checks and integration notes |
 | runs/ | run table, run records and pictures |
+| tests/config_decode/ | the address decode bench, a second bench of etm_top |
 | tests/cases/ | inputs written for the project's own checks |
 | eco/ | release 1.2's metal-only fix, which runs at commit `669c421` and not on main |
 | .ci/ | the script that CI runs |
