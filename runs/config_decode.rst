@@ -51,3 +51,8 @@ Sign-off at the top with the final bench as an extra bench, ``signoff run signof
 The bench check runs the testbench's twelve runs alone, so the 45 s are theirs, and an earlier run of the check with the first version of the decode bench gave 43 s. The specification asks them to finish within 40 s together, and on this machine they do not.
 The mutant draw is the same with and without the decode bench, and the testbench alone catches 29 of its 30, as sign-off's note on the design's own bench says.
 Sign-off counts the extra bench in coverage and mutants only, and not at a release.
+
+CI
+--
+
+A dry run of .ci/run on a clean clone of commit 77fbba0, with an empty HOME, passed 13 of 13 steps in 29.4 minutes; the decode step took 124 s.
